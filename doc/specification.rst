@@ -24,7 +24,7 @@ Data flow
                                  |
                           orf_converter (CORDIC, 1 point/cycle)
                                  |
-                          orf_window_array (6 ring rows x 10 points)
+                          orf_window_array (7 ring rows x 10 points)
                                  |  lane muxes, centre copies
           orf_radius -> LANES x orf_distance_lane -> orf_support_counter
                                                       |
@@ -54,7 +54,7 @@ Data flow
      - range, elevation and azimuth to saturated 16-bit x, y, z
    * - register array
      - ``orf_window_array``
-     - six rows of ten Cartesian points used as a ring, lane multiplexers
+     - seven rows of ten Cartesian points used as a ring, lane multiplexers
    * - radius
      - ``orf_radius``
      - R² = max(minimum radius, k·range)², one centre ahead
@@ -209,16 +209,27 @@ A neighbour is absent, and never a hit, when its beam lies outside 0 to 127, its
 column lies outside the centre's frame, or its range is 0. Padded points have
 range 0.
 
-The register array holds six rows of ten Cartesian points, one row per beam
-(five columns, two returns), used as a ring. Five rows form the window and the
-sixth is being filled. Moving the centre from beam ``b`` to ``b+1`` retires row
-``b-2`` and needs row ``b+3``, which serves the two centres of beam ``b+1``.
-From beam 125 on, the entering rows would be beams 128 to 130, which do not
-exist, so the loader fills those ring rows with beams 0 to 2 of the next centre
+The register array holds seven rows of ten Cartesian points, one row per beam
+(five columns, two returns), used as a ring. Five rows form the window and two
+are being filled. Moving the centre from beam ``b`` to ``b+1`` retires row
+``b-2``, and the freed ring row is loaded with beam ``b+4``, which the window
+needs two beam steps later. The second row is needed because a point takes
+about 25 cycles from its read request to the ring (three for the SRAM, the
+converter's pipeline, and the registers around them), while a beam step lasts
+only ``2*ceil(49/LANES)`` cycles, 20 at five lanes. Loading ten points into a row
+that was freed one beam step ahead therefore leaves no bubble for 4 to 6 lanes. At
+7 lanes a beam step is 14 cycles and the two steps leave 18 cycles for the 25 of
+latency, so a bubble of about 7 cycles appears at each beam step there.
+
+From beam 124 on, the entering rows would be beams 128 to 131, which do not
+exist, so the loader fills those ring rows with beams 0 to 3 of the next centre
 column's window, and the beam test hides them until that column starts. The
-converter therefore never needs more than ten points per beam step, at any lane
-count. The rows for a new centre column are loaded from that column's own
-window, columns ``c-1`` to ``c+3`` of its frame.
+converter therefore never needs more than ten points per beam step. The rows
+for a new centre column are loaded from that column's own window, columns
+``c-1`` to ``c+3`` of its frame, or fewer where its frame has fewer. The current
+column's last centres never wait for these rows, since their window holds the
+rows only as absent beams, so the last column of a frame is filtered even when
+no further input comes.
 
 In cycle ``j`` of a centre (``j = 0`` to ``ceil(49/LANES)-1``), lane ``i`` takes
 neighbour ``n = j*LANES + i``. A lane whose ``n`` is 49 or more is idle in that

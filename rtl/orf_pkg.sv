@@ -13,7 +13,7 @@ package orf_pkg;
   localparam int PAIRS = 3;
   localparam int WINDOW_COLUMNS = 5;
   localparam int WINDOW_BEAMS = 5;
-  localparam int RING_ROWS = 6;
+  localparam int RING_ROWS = 7;
   localparam int ROW_POINTS = 10;
 
   // point word fields

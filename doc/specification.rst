@@ -78,7 +78,10 @@ Data flow
      - two-stage synchroniser of a reset pin, bypassed in scan
 
 ``LANES`` in ``orf_pkg`` sets the number of distance lanes (4 to 7). A centre
-takes ``ceil(49/LANES)`` cycles, 10 at the planned five lanes.
+takes ``ceil(49/LANES)`` cycles, 10 at the planned five lanes. Synthesis is
+hierarchical and keeps every lane as its own module with its own copy of the
+centre's values, because flat synthesis would merge the equal copy registers of
+the lanes into one broadcast net.
 
 Points, columns and frames
 --------------------------

@@ -214,17 +214,19 @@ range 0.
 
 The register array holds seven rows of ten Cartesian points, one row per beam
 (five columns, two returns), used as a ring. Five rows form the window and two
-are being filled. Moving the centre from beam ``b`` to ``b+1`` retires row
-``b-2``, and the freed ring row is loaded with beam ``b+4``, which the window
-needs two beam steps later. The second row is needed because a point takes
-about 25 cycles from its read request to the ring (three for the SRAM, the
-converter's pipeline, and the registers around them), while a beam step lasts
-only ``2*ceil(49/LANES)`` cycles, 20 at five lanes. Loading ten points into a row
-that was freed one beam step ahead therefore leaves no bubble for 4 to 6 lanes. At
+are being filled. When the centre moves to beam ``b``, row ``b-3`` retires,
+and the freed ring row is loaded with beam ``b+4``, which the window first needs
+at beam ``b+2``, two beam steps later. The second row is needed because a point
+takes about 25 cycles from its read request to the ring (three for the SRAM,
+the converter's pipeline, and the registers around them), while a beam step
+lasts only ``2*ceil(49/LANES)`` cycles, 20 at five lanes. Loading ten points into
+a row two beam steps before it is needed therefore leaves no bubble for 4 to 6
+lanes. At
 7 lanes a beam step is 14 cycles and the two steps leave 18 cycles for the 25 of
 latency, so a bubble of about 7 cycles appears at each beam step there.
 
-From beam 124 on, the entering rows would be beams 128 to 131, which do not
+When the centre moves to beams 124 to 127, the entering rows would be beams
+128 to 131, which do not
 exist, so the loader fills those ring rows with beams 0 to 3 of the next centre
 column's window, and the beam test hides them until that column starts. The
 converter therefore never needs more than ten points per beam step. The rows

@@ -37,10 +37,27 @@ package orf_pkg;
   localparam int COORDINATE_MAX = 32767;
 
   // atan(2^-i) in units of 2*pi/2^20, rounded to nearest
-  localparam int unsigned ATAN_TABLE [CORDIC_ITERATIONS] = '{
-    131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304,
-    652, 326, 163, 81, 41, 20, 10, 5
-  };
+  function automatic logic [17:0] atan_value(input int index);
+    case (index)
+      0: atan_value = 18'd131072;
+      1: atan_value = 18'd77376;
+      2: atan_value = 18'd40884;
+      3: atan_value = 18'd20753;
+      4: atan_value = 18'd10417;
+      5: atan_value = 18'd5213;
+      6: atan_value = 18'd2607;
+      7: atan_value = 18'd1304;
+      8: atan_value = 18'd652;
+      9: atan_value = 18'd326;
+      10: atan_value = 18'd163;
+      11: atan_value = 18'd81;
+      12: atan_value = 18'd41;
+      13: atan_value = 18'd20;
+      14: atan_value = 18'd10;
+      15: atan_value = 18'd5;
+      default: atan_value = 18'd0;
+    endcase
+  endfunction
 
   // unit latencies in clk_core cycles, input register to output register
   localparam int CONVERTER_LATENCY = 20;

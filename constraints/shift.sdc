@@ -1,0 +1,65 @@
+# Scan shift mode of orf, both clock pins at 20 MHz from the tester
+
+# clocks
+set shift_period 50.0
+create_clock -name clk_core -period $shift_period [get_ports clk_core]
+create_clock -name clk_cfg -period $shift_period [get_ports clk_cfg]
+set_clock_uncertainty -setup 0.38 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# mode
+# Shift selects every scan input, opens the clock gates and deselects the SRAMs.
+set_case_analysis 1 [get_ports scan_en]
+# The tester drives the resets straight to the registers, past the synchronisers.
+set_case_analysis 1 [get_ports scan_mode]
+
+# drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# transitions
+set_max_transition 0.75 [current_design]
+set_max_transition -clock_path 0.4 [all_clocks]
+
+# derates
+# Late cells carry 5% variation and 4% aging. Hold gets no aging credit.
+set_timing_derate -late -cell_delay 1.09
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -net_delay 0.95
+# The SRAM has a typical view only and carries 10% variation with the same 4% aging.
+set sram [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -late -cell_delay 1.14 $sram
+set_timing_derate -early -cell_delay 0.90 $sram
+
+# port budgets
+# Outside delays count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+
+proc set_port_budget {reference delay patterns} {
+  set inputs [get_ports -quiet -filter "direction == input" $patterns]
+  set outputs [get_ports -quiet -filter "direction == output" $patterns]
+  if {[llength $inputs]} {
+    set_input_delay {*}$reference -max $delay $inputs
+    set_input_delay {*}$reference -min 0.0 $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$reference -max $delay $outputs
+    set_output_delay {*}$reference -min 0.0 $outputs
+  }
+}
+
+set core_reference [at_mean_arrival clk_core]
+set config_reference [at_mean_arrival clk_cfg]
+set tester_delay 10.0
+
+# clk_core side, scan chains 0 to 6
+set_port_budget $core_reference $tester_delay {s_axis_* m_axis_* rst_core_n scan_en scan_mode}
+set_port_budget $core_reference $tester_delay {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}
+set_port_budget $core_reference $tester_delay {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}
+
+# clk_cfg side, scan chain 7
+set_port_budget $config_reference $tester_delay {s_axil_* rst_cfg_n scan_in[7] scan_out[7]}

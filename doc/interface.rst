@@ -131,8 +131,8 @@ first beat of a frame and ``tuser[1]`` the last beat of a frame, which also
 carries ``tlast``.
 
 ``s_axis_tready`` is low during a core reset and for three edges after it. It
-also falls while the six column slots are all in use, and for single cycles when a
-write waits for a read on its SRAM pair. It never waits for the output stream
+also falls while the six column slots are all in use, and when writes have
+waited for reads on their SRAM pairs long enough to fill the input buffer. It never waits for the output stream
 directly, only through the slots. Malformed input never stops the stream. The
 rules, in priority order, and the status bit that each sets:
 
@@ -310,8 +310,8 @@ Collisions
        registers are read separately, so software that needs a consistent set
        reads ``FRAME_COUNT`` before and after and repeats if it moved
    * - a ``STATUS`` write of 1 to a bit, and an event that sets it
-     - the bit is cleared at the two ``clk_core`` edges that follow the write
-       edge. An event at either of those edges leaves it set, so no event is lost
+     - the bit is cleared at the first ``clk_core`` edge after the write edge. An
+       event at that edge or the next leaves it set, so no event is lost
    * - a write and a read on one SRAM pair
      - invisible at the ports: the read goes first and the write waits a cycle.
        A read never meets a write of the same word

@@ -128,10 +128,11 @@ Configuration per frame
 -----------------------
 
 The register file holds k, the minimum radius and the minimum support in the
-``clk_cfg`` domain. At the ``clk_core`` edge that accepts a start-of-frame beat,
-the column writer copies the three values as they stand before that edge into a
-frame register, and writes that copy into the metadata of every column slot that
-the frame opens. Every centre takes k and the minimum radius for its radius, and
+``clk_cfg`` domain. The input stage stores the three values, as they stand
+before the ``clk_core`` edge that accepts a beat, beside that beat in its skid
+buffer. When the writer takes a start-of-frame beat, it copies the values that
+came with it into a frame register and into the metadata of the frame's first
+column slot, and then into every further slot that the frame opens. Every centre takes k and the minimum radius for its radius, and
 the minimum support for its keep decision, from its own column's slot. So each
 frame is filtered with the values present when its first beat arrived, even
 while earlier frames drain and however short the frames are. A register write
@@ -185,11 +186,21 @@ busy the input stage holds ``s_axis_tready`` low. The loader reads a point only
 once the slot's ``written`` count has passed it, or the slot is closed and the
 point lies past ``length``, in which case no read is made and the point is
 empty. The loader has priority on port 0 and the writer uses the free cycles. A
-write that meets a read on its pair waits one cycle in the writer's register,
-which may hold ``s_axis_tready`` low for a cycle. A read never addresses a word
-in the cycle it is written, because the count passes a point only after its
-write. A slot is freed when the loader has made the last read that any centre of
-the frame needs from it.
+write that meets a read on its pair waits in the input stage's head register
+while the pair is read, normally one or two cycles, and only a longer backlog
+shows as ``s_axis_tready`` low. A read never addresses a word in the cycle it is
+written, because the count passes a point only after its write request. A
+column's slot is released when the last centre of the last column that needs it
+has issued: at the issue of centre (127, 1) of column ``c``, the slot of column
+``c-2`` is released if it belongs to the same frame, and when ``c`` ends its
+frame the slots of ``c-1`` and ``c`` are released too.
+
+Column ``c+1`` cannot be told from column ``c-5`` by the slot index alone, since
+both map to the same slot. The loader needs no sequence tag for this, because
+the slot of ``c-5`` is released at the end of column ``c-3``, before any row of
+column ``c``'s window is loaded. Column ``c+1`` is absent when ``c`` is the last
+column of its frame, or when the slot after ``c`` has opened as column 0 of a new
+frame. While neither is known, the loader waits.
 
 Window and neighbour order
 --------------------------
@@ -214,21 +225,23 @@ range 0.
 
 The register array holds seven rows of ten Cartesian points, one row per beam
 (five columns, two returns), used as a ring. Five rows form the window and two
-are being filled. When the centre moves to beam ``b``, row ``b-3`` retires,
-and the freed ring row is loaded with beam ``b+4``, which the window first needs
-at beam ``b+2``, two beam steps later. The second row is needed because a point
-takes about 25 cycles from its read request to the ring (three for the SRAM,
-the converter's pipeline, and the registers around them), while a beam step
-lasts only ``2*ceil(49/LANES)`` cycles, 20 at five lanes. Loading ten points into
-a row two beam steps before it is needed therefore leaves no bubble for 4 to 6
-lanes. At
-7 lanes a beam step is 14 cycles and the two steps leave 18 cycles for the 25 of
-latency, so a bubble of about 7 cycles appears at each beam step there.
+are being filled. The row that held
+beam ``b-2`` is handed over at the issue of centre (``b``, 1), the last centre that
+reads it, and is loaded with beam ``b+5``, which the window first needs at beam
+``b+3``, two beam steps later. The hand-over can come before the lanes have read
+the row for that centre, because a new point takes at least
+``CONVERTER_LATENCY + 4`` cycles (24) from its read request to the ring, while
+the lanes are done with the row within ``ceil(49/LANES)`` cycles (13 at most).
+The second filling row is needed because a point takes about 25 cycles from its
+read request to the ring (three for the SRAM, the converter's pipeline, and the
+registers around them), while a beam step lasts only ``2*ceil(49/LANES)``
+cycles, 20 at five lanes. Loading ten points into a row two beam steps before it
+is needed therefore leaves no bubble for 4 to 6 lanes. At 7 lanes a beam step is 14 cycles, and a bubble of about 2.3 cycles
+appears at each beam step there (7.16 cycles a point).
 
-When the centre moves to beams 124 to 127, the entering rows would be beams
-128 to 131, which do not
-exist, so the loader fills those ring rows with beams 0 to 3 of the next centre
-column's window, and the beam test hides them until that column starts. The
+From the hand-over at centre (123, 1) on, the rows handed over would be loaded
+with beams 128 to 132, which do not exist, so the loader fills those ring rows
+with beams 0 to 4 of the next centre column's window, and the beam test hides them until that column starts. The
 converter therefore never needs more than ten points per beam step. The rows
 for a new centre column are loaded from that column's own window, columns
 ``c-1`` to ``c+3`` of its frame, or fewer where its frame has fewer. The current

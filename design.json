@@ -31,7 +31,20 @@
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=sensor_rate",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=config_frames",
+      "+test=corner_cases",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_both",
+      "+test=axil",
+      "+test=random +seed=2",
+      "+test=random +seed=5"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/orf_model_pkg.sv",

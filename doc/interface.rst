@@ -215,7 +215,7 @@ ignored, and unused addresses read 0. Every response is OKAY.
      - ``IDENT``
      - RO
      - 0x4F52_01nn
-     - 31:16 0x4F52, 15:8 version 0x01, 7:0 the number of lanes (nn, 5)
+     - 31:16 0x4F52, 15:8 version 0x01, 7:0 the number of lanes (nn, 4)
    * - 0x04
      - ``K``
      - RW

@@ -78,7 +78,9 @@ Data flow
      - two-stage synchroniser of a reset pin, bypassed in scan
 
 ``LANES`` in ``orf_pkg`` sets the number of distance lanes (4 to 7). A centre
-takes ``ceil(49/LANES)`` cycles, 10 at the planned five lanes. Synthesis is
+takes ``ceil(49/LANES)`` cycles. The plan had five lanes (10 cycles). The first
+synthesis set ``LANES`` to 4 (13 cycles), the count that comes nearest the
+estimated 36,000 cells (see the per-unit cell table in the runs record). Synthesis is
 hierarchical and keeps every lane as its own module with its own copy of the
 centre's values, because flat synthesis would merge the equal copy registers of
 the lanes into one broadcast net.
@@ -235,7 +237,7 @@ the lanes are done with the row within ``ceil(49/LANES)`` cycles (13 at most).
 The second filling row is needed because a point takes about 25 cycles from its
 read request to the ring (three for the SRAM, the converter's pipeline, and the
 registers around them), while a beam step lasts only ``2*ceil(49/LANES)``
-cycles, 20 at five lanes. Loading ten points into a row two beam steps before it
+cycles, 26 at four lanes and 20 at five. Loading ten points into a row two beam steps before it
 is needed therefore leaves no bubble for 4 to 6 lanes. At 7 lanes a beam step is 14 cycles, and a bubble of about 2.3 cycles
 appears at each beam step there (7.16 cycles a point).
 
@@ -260,7 +262,7 @@ With input offered every cycle and no output back-pressure, the filter issues a
 centre every ``ceil(49/LANES)`` cycles with no bubble at beam or column
 boundaries inside a frame. Throughput is measured as the mean interval between
 output beats over whole columns inside a frame, after the frame's first output.
-At five lanes this is 10 cycles a point. The sensor's 1,024 columns at 20 Hz need
+At four lanes this is 13 cycles a point, and 10 at five. The sensor's 1,024 columns at 20 Hz need
 15 at most. At the sensor's rate the filter is faster than its input and waits for
 rows to be written. The first centre of a frame waits until the rows it needs
 from columns 1 and 2 are written (or the frame is known to end sooner), and the
@@ -344,6 +346,77 @@ empty. It leaves with keep 0 and support 0 whatever its neighbours, and is
 counted as empty, not as dropped. A present centre with keep 0 is counted as
 dropped. A minimum support of 0 keeps every present centre, and one above 49
 keeps none.
+
+Unit operation
+--------------
+
+**Input stage.** Every beat enters a two-entry skid buffer, so ``s_axis_tready``
+comes from a flop and falls only while the spare entry is full. Each entry also
+holds k, the minimum radius and the minimum support as they stood at the edge
+that accepted the beat. The head beat is decoded against the open frame, the
+open column and a 9-bit point count into one command for the writer: write a
+point, open a column (column 0 or a later one), close the open column, end the
+open frame, or close and end after this beat. The framing state and the sticky
+status bits change at the edge where the writer takes the command. A status
+clear acts at the first ``clk_core`` edge that sees it, and an event at that
+edge wins.
+
+**Column writer.** Columns take slots 0 to 5 in rotation. A slot holds busy,
+the written count (0 to 256), closed, first, last and its frame's
+configuration. Since writes and closes are applied in input order, the length of
+a closed column is its written count, and no separate length is kept. The writer
+drives the request ports of all three pairs from the head beat. The loader's
+registered read owns a pair for its cycle, so a write that meets it stays in
+the head register. The written count moves at the write request's edge, always
+before a read of that word can reach the macro. Each slot's configuration and
+the frame register sit behind their own clock gates.
+
+**Window loader.** The loader walks each centre column's window one beam row
+at a time, in the order (column −2 to +2, return 0 and 1). Each point is read,
+marked absent, padded without a read, or waits until it is written or until it
+is known whether its column belongs to the frame. Reads and absent points pass
+through a three-stage tracking pipe that matches the SRAM's latency, then enter
+the converter with a tag of present bit, ring row and position. When position 9
+of a row leaves the converter, that ring row is marked loaded. A row is started
+only with a credit. There are five credits at first (beams 0 to 4), and one comes
+back, with its row's loaded flag cleared, when centre (``b``, 1) issues.
+
+The next centre's own word is read again from the SRAM when the current centre
+issues, with priority over the window loads. Its range goes to the radius unit,
+and the word, its output framing bits and its minimum support go into a
+three-entry queue. A centre issues when the radius has had ``RADIUS_LATENCY``
+cycles, the previous centre is in its last cycle, the rows of beams ``b-2`` to
+``b+2`` that lie inside 0 to 127 are loaded, and the output stage can take
+another beat. At issue the loader pulses ``reserve`` and captures the centre's
+x, y, z and R² into gated registers that all lanes read. The lane selects for
+each cycle are computed one cycle ahead.
+
+**Register array.** Seventy points of 48 coordinate bits and a present bit,
+each point behind its own clock gate, with the present bits reset. A lane reads
+in two steps. Each ring row first picks one column for both returns with a
+one-hot and-or, which can be shared because the lanes that read one row in one
+cycle always want the same column, at any lane count from 4 to 7. Each lane then
+picks one of fourteen row and return pairs. Both selects are registered one
+cycle ahead.
+
+**Converter.** Inputs are registered in the first stage. The elevation
+rotation takes stages 2 to 10 and the azimuth rotation stages 10 to 18, each
+with its angle path one stage ahead of its x and y adders and at most two adders
+in series a stage. The gain multiplies are signed-digit shift-add trees in
+stages 19 and 20. The rotations need only 22 and 23 bits, which was checked
+over every angle at range 65535, and the residual angle loses two bits a stage.
+
+**Radius, lanes and support counter.** The radius unit registers its inputs,
+forms k·range, squares both candidates and lets the compare pick one. A lane
+registers every input, which is its own copy of the centre, keeps R²/4 (exact,
+since 4·d2 ≤ R² is the same as d2 ≤ floor(R²/4)), squares the difference
+magnitudes in two stages and compares. A magnitude of 32768 or more can never be
+a hit, so the squarers work on 15 bits. The support counter adds the lane hits
+and compares with the minimum support in one cycle.
+
+**Output stage.** A four-entry buffer with the issue credit, outputs from
+flops, and the running dropped and empty totals, which trail the stream by one
+beat so that ``m_axis_tready`` only selects the published totals.
 
 Clocks, resets and modes
 ------------------------

@@ -2,7 +2,7 @@
 package orf_pkg;
 
   // sizing
-  localparam int LANES = 5;
+  localparam int LANES = 4;
   localparam int CYCLES_PER_CENTRE = (49 + LANES - 1) / LANES;
   localparam int NEIGHBOURS = 49;
 

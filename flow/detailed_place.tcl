@@ -1,0 +1,25 @@
+# Detailed placement and the placed design's checks
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/report.tcl
+set out $build/place
+read_stage $build/place/stitched.odb
+read_timing
+check_constraints
+set_dont_use $dont_use
+
+# A tie cell beside some cells breaks a well spacing rule, so it keeps a site free on each side
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Every cell's rails are now on the grid
+check_supplies
+check_power_grid -net $power_net -error_file $out/$power_net.rpt
+check_power_grid -net $ground_net -error_file $out/$ground_net.rpt
+
+estimate_parasitics -placement
+report_placement $out/detailed.rpt
+
+write_db $out/detailed.odb
+write_def $out/detailed.def

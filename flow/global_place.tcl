@@ -1,0 +1,127 @@
+# Global placement, timing-driven at the slow corner in func
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/report.tcl
+set out $build/place
+file mkdir $out
+read_stage $build/scan/orf.odb
+set block [ord::get_db_block]
+read_timing
+set_dont_use $dont_use
+
+# Synthesis buffers go, and every port gets its own buffer
+remove_buffers
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
+
+# Free site nearest to a point: rows by height, with the placed cells in each
+set site_width [dbu 0.46]
+set segments [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend segments [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced] && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+proc free_site {x y width} {
+  set best {}
+  foreach row_y [dict keys $::segments] {
+    if {abs($row_y - $y) > [dbu 12]} {
+      continue
+    }
+    foreach segment [dict get $::segments $row_y] {
+      lassign $segment row_lx row_ux orient
+      for {set step 0} {$step < 60} {incr step} {
+        foreach sign {1 -1} {
+          set candidate [expr {$row_lx + (($x - $row_lx) / $::site_width + $sign * $step) * $::site_width}]
+          if {$candidate < $row_lx || $candidate + $width > $row_ux} {
+            continue
+          }
+          set clear 1
+          if {[dict exists $::occupied $row_y]} {
+            foreach cell [dict get $::occupied $row_y] {
+              if {$candidate < [lindex $cell 1] && $candidate + $width > [lindex $cell 0]} {
+                set clear 0
+                break
+              }
+            }
+          }
+          set cost [expr {abs($candidate - $x) + abs($row_y - $y)}]
+          if {$clear && ($best eq {} || $cost < [lindex $best 0])} {
+            set best [list $cost $candidate $row_y $orient]
+          }
+        }
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "no free site near [um $x] [um $y]"
+  }
+  dict lappend ::occupied [lindex $best 2] [list [lindex $best 1] [expr {[lindex $best 1] + $width}]]
+  return [lrange $best 1 end]
+}
+
+# Each address inverter is fixed on the free site nearest its macro pin, and
+# no repair buffer goes between it and the pin
+set address_drivers {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set outline [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![string match addr0* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inverter [$driver getInst]
+      set pin [$iterm getBBox]
+      set width [[$inverter getMaster] getWidth]
+      set height [[$inverter getMaster] getHeight]
+      set gap [dbu [expr {$macro_halo + 0.5}]]
+      set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]
+      if {[$pin xMin] == [$outline xMin]} {
+        set x [expr {[$outline xMin] - $gap - $width}]
+      } elseif {[$pin yMin] == [$outline yMin]} {
+        set y [expr {[$outline yMin] - $gap - $height}]
+      } else {
+        set y [expr {[$outline yMax] + $gap}]
+      }
+      lassign [free_site $x $y $width] site_x site_y orient
+      $inverter setOrient $orient
+      $inverter setLocation $site_x $site_y
+      $inverter setPlacementStatus FIRM
+      [$iterm getNet] setDoNotTouch 1
+
+      # Its address register goes beside it at full strength, for a sharp edge
+      foreach source [[[$inverter findITerm A] getNet] getITerms] {
+        set register [$source getInst]
+        if {![$source isOutputSignal] || [$register findITerm SCD] eq "NULL"} {
+          continue
+        }
+        $register swapMaster [[ord::get_db] findMaster [regsub {_\d+$} [[$register getMaster] getName] _4]]
+        set width [[$register getMaster] getWidth]
+        lassign [free_site $site_x $site_y $width] register_x register_y orient
+        $register setOrient $orient
+        $register setLocation $register_x $register_y
+        $register setPlacementStatus FIRM
+      }
+    }
+  }
+}
+
+check_constraints
+global_placement -timing_driven -density $place_density -timing_driven_net_reweight_overflow {50}
+
+check_supplies
+estimate_parasitics -placement
+report_placement $out/global.rpt
+
+write_db $out/global.odb

@@ -9,6 +9,10 @@ set_dont_use $dont_use
 
 # A tie cell beside some cells breaks a well spacing rule, so it keeps a site free on each side
 set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Slew, load and fanout repair before legalising
+estimate_parasitics -placement
+repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose

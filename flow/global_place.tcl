@@ -117,6 +117,7 @@ foreach macro [$block getInsts] {
   }
 }
 
+# One timing-driven repair, at half overflow, since each costs minutes here
 check_constraints
 global_placement -timing_driven -density $place_density -timing_driven_net_reweight_overflow {50}
 

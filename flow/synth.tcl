@@ -36,9 +36,9 @@ foreach cell $synth_dont_use {
 dfflibmap -liberty $slow_lib {*}$dont_use_args
 opt
 
-# ABC maps for delay. With its default script the converter's rotations
-# missed the slow-corner clock by 3 ns before placement, with this one they
-# meet it with 2 ns to spare, at about 1.8 times the cells.
+# ABC maps to a 9.5 ns delay target, which leaves the rest of the stage to
+# wires. Its default script missed the converter's rotations by 3 ns at the
+# slow corner.
 setundef -zero
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell sky130_fd_sc_hd__buf_1"

@@ -12,8 +12,10 @@ plan, and R14 was found while the specification was written.
 Findings
 --------
 
-Bench runs are named by their ``+test=`` plusarg. No bench or flow run has been
-made yet, so every row stays open until the run it names passes.
+Bench runs are named by their ``+test=`` plusarg. The bench rows were run at
+commit 1ba494b (``signoff run --only design,bench``, twelve of twelve runs
+passing at four lanes). Rows that name a later flow run stay open until it
+passes.
 
 .. list-table::
    :header-rows: 1
@@ -33,9 +35,9 @@ made yet, so every row stays open until the run it names passes.
      - high
      - The SDC periods are 12.71565 and 25.4313 ns, exactly 1:2
        (specification, Clocks, resets and modes).
-     - planned: timing report kept in runs/ of a configuration register into
+     - timing report kept in runs/ of a configuration register into
        the frame register, showing a full ``clk_core`` period of setup window
-     - fixed in specification, open until the named run passes
+     - open until the timing report is kept
    * - R2
      - Input at the sensor rate, one beat in 15 cycles. The loader overtakes
        the writer after about 750 centres and reads a slot that still holds
@@ -44,8 +46,8 @@ made yet, so every row stays open until the run it names passes.
      - Each slot counts its written points, and the loader reads a point only
        once the count has passed it, or takes it as empty once the column is
        closed short of it. The filter waits for input at the sensor rate.
-     - planned: sensor_rate, at least four columns against the model
-     - fixed in specification, open until the named run passes
+     - sensor_rate, at least four columns against the model
+     - covered: the named runs pass
    * - R3
      - A beam with range 20,000 on return 0 and range 0 on return 1. R² is
        ready four or more cycles after the first compare, and the single
@@ -55,9 +57,9 @@ made yet, so every row stays open until the run it names passes.
      - high
      - Each centre's coordinates, R² and minimum support are prepared one
        centre ahead and travel down the lane pipeline beside their neighbours.
-     - planned: corner_cases (that beam), random (dual-return columns against
+     - corner_cases (that beam), random (dual-return columns against
        the model)
-     - fixed in specification, open until the named run passes
+     - covered: the named runs pass
    * - R4
      - Configuration copied at the start-of-frame beat reaches up to 770
        points of the previous frame that are still in the filter. Even a copy
@@ -68,9 +70,9 @@ made yet, so every row stays open until the run it names passes.
        and written into every column slot of that frame. Each centre takes
        them from its own slot. The counts close at the output beat that
        carries ``tuser[1]``.
-     - planned: config_frames (all three values changed between back-to-back
+     - config_frames (all three values changed between back-to-back
        frames at full rate), axil (per-frame counts)
-     - fixed in specification, open until the named run passes
+     - covered: the named runs pass
    * - R5
      - A fixed goal of 10.0 cycles a point fails at four lanes (13 cycles),
        which the requirements accept, and a figure timed from first input to
@@ -79,9 +81,9 @@ made yet, so every row stays open until the run it names passes.
      - Throughput is the mean interval between output beats over whole
        columns inside a frame, after its first output. The goal follows
        ``ceil(49/LANES)``.
-     - planned: workload (``FIGURE cycles_per_point``), and the goal in the
+     - workload (``FIGURE cycles_per_point``), and the goal in the
        first full sign-off run
-     - fixed in specification, open until the named run passes
+     - covered for the figure (13.000 at four lanes); the locked goal is pending
    * - R6
      - A start of frame inside an open column (at beat 100, or after a frame
        end without ``tlast``) is dropped as a long-column beat or written into
@@ -90,9 +92,9 @@ made yet, so every row stays open until the run it names passes.
      - A start of frame has the highest priority. It pads and closes the open
        column and frame and becomes point 0 of column 0. ``tlast`` and
        ``tuser[1]`` still act on a dropped long-column beat.
-     - planned: malformed (frame end without ``tlast``, start of frame at
+     - malformed (frame end without ``tlast``, start of frame at
        beat 100)
-     - fixed in specification, open until the named run passes
+     - covered: the named runs pass
    * - R7
      - The macro allows 40 ps of transition on its address and mask pins, and
        no buffer meets that at the slow corner (``buf_16`` gives about 50 ps).
@@ -101,9 +103,9 @@ made yet, so every row stays open until the run it names passes.
      - ``wmask0`` is tied high. The address register holds the inverted
        address and drives each pin through a ``clkinv_16`` placed at the pin,
        about 30 ps into 9 fF from an 80 ps edge. No exception is needed.
-     - planned: first full sign-off run (electrical check), placed floorplan
+     - first full sign-off run (electrical check), placed floorplan
        check in CI (inverter positions)
-     - fixed in specification, open until the named run passes
+     - floorplan check passes in CI; the electrical check is open
    * - R8
      - Sign-off holds register clock pins to 150 ps at the typical corner,
        about 0.22 ns at the slow corner. A tree built to the 0.4 ns clock-net
@@ -111,9 +113,9 @@ made yet, so every row stays open until the run it names passes.
      - high
      - Leaf clock nets are built to about 0.22 ns at the slow corner, and the
        3.5 ns insertion limit is met with that tree.
-     - planned: first full sign-off run (clocks check), the project's
+     - first full sign-off run (clocks check), the project's
        clock-slew and insertion scripts on the routed design
-     - fixed in specification, open until the named run passes
+     - open until the clock tree is built
    * - R9
      - Port 0's clock, chip select, write enable and address bits 2 to 8 are
        on the macro's west face. Pair 0 flush with the west core edge cannot
@@ -122,18 +124,18 @@ made yet, so every row stays open until the run it names passes.
      - Every macro has a west channel of at least 60 µm, pair 0 included, and
        the trunk channel between pairs 1 and 2 is 100 µm. The address
        inverters and request registers sit at the pins.
-     - planned: placed floorplan check in CI (channel widths, driver
+     - placed floorplan check in CI (channel widths, driver
        positions), a clean global route
-     - fixed in specification, open until the named run passes
+     - floorplan check passes in CI; global route open
    * - R10
      - Flat synthesis merges the equal centre copy registers of the five lanes
        into one broadcast net, which the copies exist to avoid.
      - medium
      - Synthesis keeps each lane as its own module with its own copy
        registers.
-     - planned: first synthesis (per-unit cell table in runs/, listing the
+     - first synthesis (per-unit cell table in runs/, listing the
        copy registers of each lane)
-     - fix in the synthesis script, open until the named run passes
+     - covered: per-unit cell table in the runs record lists each lane
    * - R11
      - At seven lanes a beam step is 14 cycles, so refilling three rows of the
        next column in a column's last two beam steps needs 30 conversions in
@@ -143,17 +145,17 @@ made yet, so every row stays open until the run it names passes.
        loaded with beams 0 to 3 of the next column's window, one row per beam
        step, and the beam test hides them. The converter never needs more
        than ten points per beam step.
-     - planned: workload (across column boundaries), and the bench compiled
+     - workload (across column boundaries), and the bench compiled
        once with ``LANES`` = 7, recorded in runs/
-     - fixed in specification, open until the named run passes
+     - covered at four lanes by workload; the seven-lane figure (7.164) comes from a unit-level bench run, not from this bench
    * - R12
      - Range 65535 on a positive axis gives 32767.5 units, which wraps to
        −32768, and a bit-exact model wraps with it.
      - medium
      - The conversion saturates at ±32767 as part of the bit-exact rule
        (specification, Conversion to Cartesian coordinates).
-     - planned: corner_cases (range 65535 on each axis)
-     - fixed in specification, open until the named run passes
+     - corner_cases (range 65535 on each axis)
+     - covered: the named runs pass
    * - R13
      - The limit of 72,000 cells admits 108,000 synthesized cells, because
        sign-off allows 1.5 times the limit.
@@ -162,9 +164,9 @@ made yet, so every row stays open until the run it names passes.
        because synthesis settings alone move the count by half. The planned
        size is held by choosing ``LANES`` after the first synthesis and by the
        per-unit cell table.
-     - planned: first synthesis (per-unit cell table in runs/), repeated
+     - first synthesis (per-unit cell table in runs/), repeated
        after each synthesis
-     - no change, open until the named run passes
+     - covered: per-unit cell table in the runs record
    * - S1
      - Coordinates are in units of two range units but R is taken from range
        directly, so the radius is in effect doubled. With k = 0 and a minimum
@@ -174,9 +176,9 @@ made yet, so every row stays open until the run it names passes.
      - high
      - R stays in range units and the lanes compare 4·d² with R², inclusive
        (specification, Radius and hit rule, with this example).
-     - planned: corner_cases (the pairs at 10,100 and 10,150), random against
+     - corner_cases (the pairs at 10,100 and 10,150), random against
        the model
-     - fixed in specification, open until the named run passes
+     - covered: the named runs pass
    * - S2
      - ``rst_core_n`` asserted between edges clears core registers that a
        ``clk_cfg`` read or a stream partner is capturing (a count,
@@ -187,10 +189,10 @@ made yet, so every row stays open until the run it names passes.
        is reset synchronously in its own domain. The minimum lengths, four
        cycles of the domain's clock (50.9 ns and 101.7 ns), include the
        synchroniser latency.
-     - planned: reset_core, reset_cfg, reset_both (at minimum length, in
+     - reset_core, reset_cfg, reset_both (at minimum length, in
        mid-traffic, from a random state, in each cycle of a transfer between
        the clocks, and with an access in the first cycle after release)
-     - fixed in specification, open until the named run passes
+     - covered: the named runs pass
    * - S3
      - Two frames of one column back to back. The second start of frame
        replaces the single pending set before the first frame's centres take
@@ -199,9 +201,9 @@ made yet, so every row stays open until the run it names passes.
      - The values sampled at the start-of-frame edge are copied into the
        metadata of each of the frame's column slots, and each centre takes its
        own slot's copy.
-     - planned: config_frames (frames of one to four columns, each with its
+     - config_frames (frames of one to four columns, each with its
        own values)
-     - fixed in specification, open until the named run passes
+     - covered: the named runs pass
    * - S4
      - Repaired input had no single output framing. A column closed short
        could leave with fewer beats, and a frame closed by a new start of
@@ -212,9 +214,9 @@ made yet, so every row stays open until the run it names passes.
        ``tuser[1]`` is on point 255 of a frame's last column however the
        frame was closed. Padded points are all zero and counted as empty
        (interface specification, Output stream).
-     - planned: malformed (every repair, with output framing and the
+     - malformed (every repair, with output framing and the
        ``EMPTY`` count checked)
-     - fixed in specification, open until the named run passes
+     - covered: the named runs pass
    * - R14
      - With six ring rows, a row freed one beam step ahead must be read,
        converted and written within that step. The SRAM and converter take
@@ -223,12 +225,13 @@ made yet, so every row stays open until the run it names passes.
      - high
      - A seventh ring row, so each row is loaded two beam steps before it is
        needed. Four to six lanes then run without a bubble. At seven lanes a
-       bubble of about 7 cycles per 14-cycle beam step remains, about 10.5
+       bubble of about 2.3 cycles per 14-cycle beam step remains, 7.164
        cycles a point against a goal of 7 (specification, Window and
        neighbour order).
-     - planned: workload (``cycles_per_point`` at five lanes), and the
+     - workload (``cycles_per_point``), and the
        seven-lane bench run recorded in runs/
-     - fixed in specification for 4 to 6 lanes, open at 7 lanes
+     - covered at four lanes by workload; at seven lanes 7.164 cycles a
+       point in a unit-level run, still open there
 
 Later changes
 -------------

@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run that decided something. Figures are at the slow corner in
+``func`` unless a column says otherwise. Hold, overflow and DRC need the clock
+tree and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synthesis recipes, five lanes
+     - 4d6e76e
+     - synthesis
+     - +2.64 to +3.16 (no wires)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 63,623 to 92,135 cells
+     - synthesis recipe and lane count
+   * - first placement, four lanes
+     - 8d2a754
+     - detailed placement
+     - +0.291
+     - 0
+     - not run
+     - not run
+     - not run
+     - 59,327 cells, 2.308 mm² of instances, 49.4%
+     - first placement at four lanes

@@ -176,4 +176,6 @@ ci:
 	$(MAKE) scan-shift
 	$(MAKE) negative-tests CHECK_DB=$(BUILD)/place/global.odb
 
+include flow/backend.mk
+
 FORCE:

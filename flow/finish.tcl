@@ -1,0 +1,54 @@
+# Fill, final checks, the final views, parasitics at each corner and the GDS
+source [file dirname [info script]]/corners.tcl
+set out $build/final
+file mkdir $out
+read_corners $build/route/detailed.odb
+set block [ord::get_db_block]
+
+# Fill
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_supplies
+check_placement -verbose
+check_power_grid -net $power_net -error_file $out/$power_net.rpt
+check_power_grid -net $ground_net -error_file $out/$ground_net.rpt
+check_antennas -report_file $out/antenna.rpt
+
+# Views, written before extraction, which drops the router's patches
+write_db $out/orf.odb
+write_def $out/orf.def
+write_verilog $out/orf.v
+
+# Parasitics by the kit's extraction rules, maximum for the slow corner,
+# minimum for the fast one and nominal for the typical one
+define_process_corner -ext_model_index 0 X
+foreach corner {slow fast typical} {
+  extract_parasitics -ext_model_file [dict get $rc_rules $corner]
+  write_spef $out/orf_$corner.spef
+}
+set ::clock_tree_built 1
+read_corner_timing
+read_spef -corner slow $out/orf_slow.spef
+read_spef -corner fast $out/orf_fast.spef
+report_corners $out/final.rpt
+
+# GDS. KLayout looks for a technology's LEF files beside the DEF, so its
+# run-time copy names them by full path, or the vias go missing with only a
+# warning.
+set platform $::env(FLOW_HOME)/platforms/sky130hd
+set technology [open $platform/sky130hd.lyt]
+set text [read $technology]
+close $technology
+set lef_files ""
+foreach lef [list $tech_lef $cell_lef $macro_lef] {
+  append lef_files "<lef-files>$lef</lef-files>"
+}
+regsub {<lef-files>[^<]*</lef-files>} $text $lef_files text
+set technology [open $out/orf.lyt w]
+puts -nonewline $technology $text
+close $technology
+set cell_gds $kit_dir/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+set macro_gds $kit_dir/sky130_sram_macros/gds/$macro_cell.gds
+exec klayout -zz -rd design_name=$top -rd in_def=$out/orf.def -rd "in_files=$cell_gds $macro_gds" \
+  -rd seal_file= -rd out_file=$out/orf.gds -rd tech_file=$out/orf.lyt -rd layer_map= \
+  -rm $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr

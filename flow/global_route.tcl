@@ -1,0 +1,67 @@
+# Global routing: signals on met1 to met4, clock trunks on met4 and met5
+source [file dirname [info script]]/corners.tcl
+set out $build/route
+file mkdir $out
+read_corners $build/cts/cts.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_corner_timing
+set_dont_use $dont_use
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# The kit's SRAM view has no antenna values, so a net into the macro could
+# break the antenna rule in the GDS while every check here passes. The macro
+# takes the gate areas of the run-time copy of its LEF.
+set macro [[ord::get_db] findMaster $macro_cell]
+set lef [open $build/views/sram.lef]
+set pin {}
+set antenna_pins 0
+while {[gets $lef line] >= 0} {
+  if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+    continue
+  }
+  if {[regexp {^\s*ANTENNAGATEAREA\s+([0-9.]+)} $line -> area]} {
+    set mterm [$macro findMTerm $pin]
+    if {![$mterm hasDefaultAntennaModel]} {
+      $mterm createDefaultAntennaModel
+    }
+    [$mterm getDefaultAntennaModel] addGateAreaEntry $area
+    incr antenna_pins
+  }
+}
+close $lef
+puts "$macro_cell: antenna gate area on $antenna_pins pins"
+
+# Repair may have cut a trunk net, so the rule is assigned again
+assign_trunk_rule
+
+# Layers. Nets that drive no register clock pin (the trunks) take the clock
+# range. Lower layers keep part of their capacity back, because detailed
+# routing of a full tile took twice as long without it.
+set_routing_layers -signal [join $signal_layers -] -clock met4-met5
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.1
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
+
+# Repair on the routed estimates
+estimate_parasitics -global_routing
+report_corners $out/global_route_before_repair.rpt
+global_route -start_incremental
+repair_design -max_utilization $utilization_max_pct
+repair_timing -setup -max_utilization $utilization_max_pct
+repair_hold
+detailed_placement
+check_placement
+assign_trunk_rule
+global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
+
+# Antennas, macro pins included
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+check_antennas -report_file $out/antenna.rpt
+global_connect
+check_supplies
+
+estimate_parasitics -global_routing
+report_corners $out/global_route.rpt
+write_db $out/global.odb

@@ -1,0 +1,70 @@
+# Insertion delay and skew of each clock at the slow corner, on the routed database with extracted parasitics
+# CHECK_DB=build/orf/final/orf.odb CHECK_SPEF_DIR=build/orf/final [CHECK_CASE=edit.tcl] openroad -exit -no_init scripts/clock_report.tcl
+set project_dir [file join [file dirname [info script]] ..]
+source $project_dir/flow/settings.tcl
+set insertion_limit 3.5
+
+read_db $::env(CHECK_DB)
+read_liberty $slow_lib
+read_liberty $macro_lib
+set block [ord::get_db_block]
+if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
+  source $::env(CHECK_CASE)
+}
+read_spef $::env(CHECK_SPEF_DIR)/orf_slow.spef
+set ::clock_tree_built 1
+read_sdc $project_dir/constraints/func.sdc
+
+# Latency of the rising edge at each register and macro clock pin, the port's
+# driving cell included
+set failures 0
+foreach clock {clk_core clk_cfg} {
+  set edge [lindex [[lindex [get_clocks $clock] 0] waveform] 0]
+  set registers {}
+  set macros {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival in {INF -INF {}}} {
+      continue
+    }
+    set entry [list [expr {$arrival - $edge}] [get_full_name $pin]]
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_cell} {
+      lappend macros $entry
+    } else {
+      lappend registers $entry
+    }
+  }
+  if {[llength $registers] == 0} {
+    puts "FAIL: $clock reaches no register"
+    incr failures
+    continue
+  }
+  set sinks [lsort -real -index 0 [concat $registers $macros]]
+  set registers [lsort -real -index 0 $registers]
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $registers {lindex $entry 0}]] / [llength $registers]}]
+  lassign [lindex $registers 0] earliest earliest_pin
+  lassign [lindex $registers end] latest latest_pin
+  lassign [lindex $sinks end] insertion insertion_pin
+  puts [format "%s: insertion %.3f ns at %s" $clock $insertion $insertion_pin]
+  puts [format "%s: %d registers from %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" $clock \
+    [llength $registers] $earliest $latest $mean [expr {$latest - $earliest}]]
+  puts [format "  earliest %s\n  latest %s" $earliest_pin $latest_pin]
+  if {[llength $macros]} {
+    set macros [lsort -real -index 0 $macros]
+    puts [format "%s: %d macro clock pins from %.3f to %.3f ns" $clock [llength $macros] \
+      [lindex $macros 0 0] [lindex $macros end 0]]
+  }
+  set means($clock) $mean
+  if {$insertion > $insertion_limit} {
+    puts [format "FAIL: %s insertion delay %.3f ns at %s, over %.1f ns" $clock $insertion $insertion_pin $insertion_limit]
+    incr failures
+  }
+}
+if {[array size means] == 2} {
+  puts [format "clk_cfg mean arrival %.3f ns from clk_core" [expr {$means(clk_cfg) - $means(clk_core)}]]
+}
+
+if {$failures > 0} {
+  exit 1
+}
+puts "clock_report: insertion delay within $insertion_limit ns on every clock"

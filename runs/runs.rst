@@ -3,7 +3,7 @@ Runs
 
 One row per run that decided something. Figures are at the slow corner in
 ``func`` unless a column says otherwise. Hold, overflow and DRC need the clock
-tree and routing, which no run has reached yet.
+tree and routing. The routed run was exploratory, on an earlier placement.
 
 .. list-table::
    :header-rows: 1
@@ -38,3 +38,13 @@ tree and routing, which no run has reached yet.
      - not run
      - 59,327 cells, 2.308 mm² of instances, 49.4%
      - first placement at four lanes
+   * - first route, exploratory (earlier recipe)
+     - a78f21b (drafts)
+     - GDS
+     - +0.904
+     - 0
+     - -0.018 (ff)
+     - 0
+     - 0 markers, 85 antenna nets
+     - about 94,600 cells, 48.8% before the tree
+     - first routed run, exploratory

@@ -15,8 +15,10 @@ The picture is the detailed placement of the run named below: SRAM pairs in two
 rows, converter (orange), register array (blue) and lanes (green) in the
 corridor between them.
 
-**Status: not signed off.** The flow reaches detailed placement. Clock trees,
-routing, GDS and a whole sign-off run are open (see below).
+**Status: not signed off.** The committed design is built through detailed
+placement. The clock-tree, routing and GDS stages exist, and one exploratory
+run took an earlier placement to GDS (runs/2026-12-25-first-route.rst), but no
+whole sign-off run has been made.
 
 ## Targets and results
 
@@ -35,9 +37,11 @@ coverage,mutants` on the same RTL at commit 8b3e575.
 | coverage | 90% lines and branches | 100% lines, 99.6% branches (282 of 283) | `signoff --only coverage` |
 | four-state reset | no control output unknown after reset | 15 of 15 known | `make four-state` |
 | scan shift | every chain delivers its pattern | 8 of 8 chains, 9,112 flops | `make scan-shift` |
-| hold at ff 1.95 V -40 C | no violation | not yet measured | needs the clock tree |
-| insertion delay | at most 3.5 ns, both clocks | not yet measured | needs the clock tree |
-| transitions | 0.75 ns data, 0.4 ns clock | not yet measured | needs routing |
+| hold at ff 1.95 V -40 C | no violation | -0.018 ns, exploratory run only | runs/2026-12-25-first-route.rst |
+| insertion delay | at most 3.5 ns, both clocks | 3.923 ns clk_core, 3.316 ns clk_cfg, exploratory run only | `scripts/clock_report.tcl` |
+| transitions | 0.75 ns data, 0.4 ns clock | 1.68 ns data and 1.68 ns clock, exploratory run only | `scripts/clock_slew.tcl` |
+| clock trunks | met4 and met5 only, double width | 92 trunk wires on met1 to met3, exploratory run only | `scripts/check_trunks.tcl` |
+| routing | no overflow, no DRC marker | 0 overflow, 0 router markers, 85 antenna nets, exploratory run only | `make route` |
 | SRAM address pins | 40 ps, the macro's limit | 135 ps after placement, open | `make place`, runs/2026-12-25-first-placement.rst |
 | static IR drop | 3% per rail | not yet measured | needs routing |
 | DRC, LVS | clean | not yet run | needs GDS |
@@ -55,8 +59,8 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   floorplan check, the aging-derate check, the four-state reset check, scan
   shift, and the negative test of every own check. It took 19 minutes in a
   clean clone at 8 threads.
-- `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place` build
-  the stages into `build/orf/`. A stage runs again only when the hash of its
+- `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`,
+  `make cts`, `make route`, `make final` build the stages into `build/orf/`. A stage runs again only when the hash of its
   inputs changes. `NUM_THREADS` (default 8) is part of every stage's inputs,
   since results repeat exactly only at a fixed thread count.
 - `signoff run signoff/orf.toml` is the whole sign-off. Items that are not met
@@ -80,15 +84,19 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
 
 Closed: specification, interface and design review record; RTL of every unit at
 full size; reference model and testbench (12 runs); constraints by mode; flow
-through detailed placement with scan replacement and stitching; CI.
+through detailed placement with scan replacement and stitching; the first
+synthesis and the lane count; CI.
 
 Open:
 - The locked throughput goal of 10.0 cycles a point is the five-lane figure. The
   first synthesis set four lanes by the sizing rule, which gives 13, so the goal
   stays pending until the limits follow the lane count.
-- Clock trees with met4 and met5 trunks, routing, GDS, the hand-off views and a
-  whole sign-off run. The clock-tree and routing scripts are being written and
-  are not part of `make` yet.
+- Clock trees, routing and GDS: the stages (`make cts`, `make route`,
+  `make final`, `make gds`, from `flow/backend.mk`) have run once, by hand, on an
+  earlier placement. Insertion delay, clock slew and the trunk layers miss their
+  targets there, and the fixes in `flow/cts.tcl` have not been rerun. The
+  hand-off views (LEF, Liberty, netlist, SPEF) and a whole sign-off run are
+  still to come. `make final` needs `FLOW_HOME` for the GDS streaming script.
 - The SRAM address pins allow 40 ps of transition. The placed design reads more
   than that at some pins before routing, so the driver structure must be judged
   on the routed layout.

@@ -101,11 +101,16 @@ passes.
        The electrical check fails on 54 to 78 pins.
      - high
      - ``wmask0`` is tied high. The address register holds the inverted
-       address and drives each pin through a ``clkinv_16`` placed at the pin,
-       about 30 ps into 9 fF from an 80 ps edge. No exception is needed.
-     - first full sign-off run (electrical check), placed floorplan
-       check in CI (inverter positions)
-     - floorplan check passes in CI; the electrical check is open
+       address and drives each pin through a ``buf_16`` and a ``clkinv_16``
+       placed at the pin. The plan's 30 ps is in the cells' 20% to 80%
+       terms, while the macro's 40 ps is from 10% to 90%, so the same edge
+       reads 40 ps at the macro. No cell arrangement tried reaches the limit
+       with margin at the slow corner (39 to 43 ps with 3 fF of wire), so the
+       address pins are listed as macro-pin exceptions.
+     - placed floorplan check in CI (inverter and buffer positions); the
+       electrical check of the full sign-off run
+     - the placed design reads 41 to 42 ps on every address pin; exception
+       listed with its reason
    * - R8
      - Sign-off holds register clock pins to 150 ps at the typical corner,
        about 0.22 ns at the slow corner. A tree built to the 0.4 ns clock-net

@@ -156,8 +156,9 @@ control logic asserts it. The macro latches the request at the next rising
 edge, its read data appears after the falling edge, and the wrapper registers it
 at the following rising edge in flops at the macro face. A read therefore
 returns its word three cycles after the request. The address register holds the
-inverted address and drives each macro pin through a ``sky130_fd_sc_hd__clkinv_16``,
-because the macro allows only 40 ps of transition on its address pins. ``csb0``
+inverted address and drives each macro pin through a ``sky130_fd_sc_hd__buf_16``
+and a ``sky130_fd_sc_hd__clkinv_16`` beside the pin, because the macro allows
+only 40 ps of transition on its address pins. ``csb0``
 is forced high while ``scan_en`` is high, so shift never disturbs the arrays.
 
 Slots are used in rotation, 0 to 5 and round again, whatever the frame. A slot's

@@ -1,6 +1,6 @@
 # Clock trees, routing, the final views and the clock checks of the level orf.
 # OpenROAD reads its standard input once the script ends, so it gets none.
-.PHONY: cts route final gds clock-checks clock-negative-tests
+.PHONY: cts route eco final gds clock-checks clock-negative-tests signoff
 
 BACKEND := flow/corners.tcl $(COMMON)
 MACRO_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -8,7 +8,7 @@ FINAL_DB := $(BUILD)/final/orf.odb
 
 # Clock trees and timing repair at both corners
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/detailed.odb FORCE
-	$(call stamp,$< flow/cts.tcl $(BACKEND) $(FUNC_SDC))
+	$(call stamp,$< flow/cts.tcl $(BACKEND) $(FUNC_SDC),$(THREADS))
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha256
 	$(call run,$(OPENROAD) flow/cts.tcl < /dev/null,cts)
@@ -21,26 +21,34 @@ $(BUILD)/views/sram.lef: $(MACRO_LEF)
 
 # Routing
 $(BUILD)/route/global.sha256: $(BUILD)/cts/cts.odb $(BUILD)/views/sram.lef FORCE
-	$(call stamp,$< $(BUILD)/views/sram.lef flow/global_route.tcl $(BACKEND) $(FUNC_SDC))
+	$(call stamp,$< $(BUILD)/views/sram.lef flow/global_route.tcl $(BACKEND) $(FUNC_SDC),$(THREADS))
 
 $(BUILD)/route/global.odb: $(BUILD)/route/global.sha256
 	$(call run,$(OPENROAD) flow/global_route.tcl < /dev/null,global_route)
 
 $(BUILD)/route/detailed.sha256: $(BUILD)/route/global.odb FORCE
-	$(call stamp,$< flow/detailed_route.tcl $(BACKEND))
+	$(call stamp,$< flow/detailed_route.tcl $(BACKEND),$(THREADS))
 
 $(BUILD)/route/detailed.odb: $(BUILD)/route/detailed.sha256
 	$(call run,$(OPENROAD) flow/detailed_route.tcl < /dev/null,detailed_route)
 
+# Repair of what the extracted layout still misses, and antennas
+$(BUILD)/eco/inputs.sha256: $(BUILD)/route/detailed.odb FORCE
+	$(call stamp,$< flow/eco.tcl $(BACKEND) $(FUNC_SDC),$(THREADS))
+
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha256
+	$(call run,$(OPENROAD) flow/eco.tcl < /dev/null,eco)
+
 # Fill, views, parasitics and the GDS
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/detailed.odb FORCE
-	$(call stamp,$< flow/finish.tcl $(BACKEND) $(FUNC_SDC))
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/eco.odb FORCE
+	$(call stamp,$< flow/finish.tcl $(BACKEND) $(FUNC_SDC),$(THREADS))
 
 $(BUILD)/final/orf.odb $(BUILD)/final/orf.gds &: $(BUILD)/final/inputs.sha256
 	$(call run,$(OPENROAD) flow/finish.tcl < /dev/null,finish)
 
 cts: $(BUILD)/cts/cts.odb
 route: $(BUILD)/route/detailed.odb
+eco: $(BUILD)/eco/eco.odb
 final: $(FINAL_DB)
 gds: $(BUILD)/final/orf.gds
 
@@ -66,3 +74,24 @@ clock-negative-tests: $(FINAL_DB)
 	  else echo "FAIL: $$case failed without '$$expected'"; failed=$$((failed + 1)); fi; \
 	done; \
 	[ $$failed = 0 ]
+
+# Sign-off: the command on the final layout, then the project's own checks.
+# Every check runs whatever the others give, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/orf
+
+signoff: $(FINAL_DB) $(BUILD)/final/orf.gds $(BUILD)/synth/orf.v $(BUILD)/place/global.odb $(BUILD)/place/stitched.odb
+	@failed=""; \
+	check() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
+	check sign-off signoff run signoff/orf.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT); \
+	check floorplan env CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl; \
+	check unit-cells $(MAKE) --no-print-directory unit-cells; \
+	check aging-derate tclsh scripts/check_aging_derate.tcl $(FUNC_SDC) constraints/shift.sdc; \
+	check four-state scripts/four_state_reset.sh; \
+	check scan-shift env SCAN_DB=$(BUILD)/place/stitched.odb scripts/scan_shift.sh; \
+	check clock-report env $(CLOCK_CHECK) $(OPENROAD) scripts/clock_report.tcl; \
+	check clock-slew env $(CLOCK_CHECK) $(OPENROAD) scripts/clock_slew.tcl; \
+	check trunks env $(CLOCK_CHECK) $(OPENROAD) scripts/check_trunks.tcl; \
+	check negative-tests $(MAKE) --no-print-directory negative-tests CHECK_DB=$(BUILD)/place/global.odb; \
+	check clock-negative-tests $(MAKE) --no-print-directory clock-negative-tests; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: the command and every own check passed"

@@ -16,7 +16,11 @@ set root_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 # slow corner, and sinks a trunk buffer drives
 set cluster_limit 40
 set cluster_extent 300.0
-set trunk_fanout 4
+# Trunk buffers drive at most a few sinks within a span that keeps their
+# load near 0.2 pF, and a clock gate only a couple of buffers beside it,
+# since the gate is much weaker than a clkbuf_16
+set trunk_fanout 8
+set trunk_extent 1100.0
 set gate_fanout 2
 
 proc center {iterm} {
@@ -119,6 +123,11 @@ foreach clock {clk_core clk_cfg} {
   }
   set leaves [add_level clock_leaf_$clock $port_net $registers $cluster_limit $cluster_extent $cluster_master]
   lappend branch_points {*}$leaves
+
+  # Each gate's branch: leaf buffers, then levels of a few buffers each until
+  # the gate drives at most a trunk buffer's share. Its depth counts the
+  # stages from the gate's input to the registers, the gate included.
+  set gates_by_depth [dict create]
   set gated_leaves 0
   foreach gate $gates {
     set gated [[$gate findITerm GCLK] getNet]
@@ -126,34 +135,49 @@ foreach clock {clk_core clk_cfg} {
     set inputs [add_level clock_gated_[incr gate_index]_$clock $gated $loads $cluster_limit $cluster_extent \
       $cluster_master]
     incr gated_leaves [llength $inputs]
-    set level 0
+    set depth 2
     while {[llength $inputs] > $gate_fanout} {
-      set inputs [add_level clock_gated_${gate_index}_level_[incr level]_$clock $gated $inputs $trunk_fanout 1e6 \
-        $root_master]
+      set inputs [add_level clock_gated_${gate_index}_level_[expr {$depth - 1}]_$clock $gated $inputs \
+        $trunk_fanout $trunk_extent $root_master]
+      incr depth
     }
     lassign [centre_of $inputs] x y
     $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
-    lappend gate_pins [$gate findITerm CLK]
+    dict lappend gates_by_depth $depth [$gate findITerm CLK]
   }
   puts "$clock: [llength $gates] clock gates with $gated_leaves leaf buffers, $macros macro pins,\
     [llength $registers] ungated registers behind [llength $leaves] leaf buffers"
-
-  # Trunk levels, each buffer driving a few sinks of the level below. Clock
-  # gates join the trunk one level above the leaf buffers, since a gate
-  # delays its branch about as much as one trunk buffer. The top level is
-  # split at the mouth of the trunk channel into a west and an east buffer,
-  # because one buffer driving the whole corridor on met5 misses the clock
-  # slew limit. The root buffer sits just inside the core below the pin.
-  set sinks $branch_points
-  set level 0
-  while {[llength $sinks] + [llength $gate_pins] > 2 * $trunk_fanout} {
-    if {$level == 1} {
-      lappend sinks {*}$gate_pins
-      set gate_pins {}
-    }
-    set sinks [add_level clock_trunk_[incr level]_$clock $port_net $sinks $trunk_fanout 1e6 $root_master]
-    puts "$clock: trunk level $level with [llength $sinks] buffers"
+  dict for {depth pins} $gates_by_depth {
+    puts "$clock: [llength $pins] clock gates whose branches are $depth stages deep"
   }
+
+  # Trunk levels, each buffer driving a few sinks of the level below. A
+  # clock gate joins the trunk where the sinks are as deep as its branch,
+  # since a gate delays its branch about as much as a buffer; gates deeper
+  # than the trunk hang on the root. The top level is split at the mouth of
+  # the trunk channel into a west and an east buffer, because one buffer
+  # driving the whole corridor on met5 misses the clock slew limit. The root
+  # buffer sits just inside the core below the pin.
+  set sinks $branch_points
+  set depth 1
+  unset -nocomplain previous_count
+  while {1} {
+    if {[dict exists $gates_by_depth $depth]} {
+      lappend sinks {*}[dict get $gates_by_depth $depth]
+      dict unset gates_by_depth $depth
+    }
+    if {[llength $sinks] <= 2 * $trunk_fanout} {
+      break
+    }
+    if {[info exists previous_count] && [llength $sinks] >= $previous_count} {
+      error "$clock: trunk level $depth does not reduce [llength $sinks] sinks"
+    }
+    set previous_count [llength $sinks]
+    set sinks [add_level clock_trunk_${depth}_$clock $port_net $sinks $trunk_fanout $trunk_extent $root_master]
+    incr depth
+    puts "$clock: trunk level [expr {$depth - 1}] with [llength $sinks] buffers"
+  }
+  set gate_pins [concat {*}[dict values $gates_by_depth]]
   set pin [[$block findBTerm $clock] getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set sides {}

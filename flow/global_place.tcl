@@ -8,8 +8,15 @@ set block [ord::get_db_block]
 read_timing
 set_dont_use $dont_use
 
-# Synthesis buffers go, and every port gets its own buffer
+# Synthesis buffers go, and every port gets its own buffer. The buffers that
+# the SRAM wrappers place ahead of their address inverters stay.
+set address_buffers [get_cells -hierarchical *address_drivers*.buffer]
+if {[llength $address_buffers] != 54} {
+  error "[llength $address_buffers] SRAM address buffers, 54 expected"
+}
+set_dont_touch $address_buffers
 remove_buffers
+unset_dont_touch $address_buffers
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 
 # Free site nearest to a point: rows by height, with the placed cells in each
@@ -100,18 +107,32 @@ foreach macro [$block getInsts] {
       $inverter setPlacementStatus FIRM
       [$iterm getNet] setDoNotTouch 1
 
-      # Its address register goes beside it at full strength, for a sharp edge
-      foreach source [[[$inverter findITerm A] getNet] getITerms] {
-        set register [$source getInst]
-        if {![$source isOutputSignal] || [$register findITerm SCD] eq "NULL"} {
+      # Its buffer goes beside it, and the address register beside the
+      # buffer at full strength, for a sharp edge at the inverter's input
+      set sharp [[$inverter findITerm A] getNet]
+      $sharp setDoNotTouch 1
+      foreach source [$sharp getITerms] {
+        if {![$source isOutputSignal]} {
           continue
         }
-        $register swapMaster [[ord::get_db] findMaster [regsub {_\d+$} [[$register getMaster] getName] _4]]
-        set width [[$register getMaster] getWidth]
-        lassign [free_site $site_x $site_y $width] register_x register_y orient
-        $register setOrient $orient
-        $register setLocation $register_x $register_y
-        $register setPlacementStatus FIRM
+        set buffer [$source getInst]
+        set width [[$buffer getMaster] getWidth]
+        lassign [free_site $site_x $site_y $width] buffer_x buffer_y orient
+        $buffer setOrient $orient
+        $buffer setLocation $buffer_x $buffer_y
+        $buffer setPlacementStatus FIRM
+        foreach register_pin [[[$buffer findITerm A] getNet] getITerms] {
+          set register [$register_pin getInst]
+          if {![$register_pin isOutputSignal] || [$register findITerm SCD] eq "NULL"} {
+            continue
+          }
+          $register swapMaster [[ord::get_db] findMaster [regsub {_\d+$} [[$register getMaster] getName] _4]]
+          set width [[$register getMaster] getWidth]
+          lassign [free_site $buffer_x $buffer_y $width] register_x register_y orient
+          $register setOrient $orient
+          $register setLocation $register_x $register_y
+          $register setPlacementStatus FIRM
+        }
       }
     }
   }

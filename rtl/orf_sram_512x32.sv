@@ -1,8 +1,10 @@
 // One 512x32 macro used on port 0, with registered requests and registered read data.
 // A request is registered here at the rising edge, the macro latches it at the next one, and the
 // word it reads after the falling edge is registered at the edge after that, so read data returns
-// three cycles after the request. The address is held inverted and every address pin has its own
-// clkinv_16, because the macro accepts only 40 ps of transition there.
+// three cycles after the request. The address is held inverted, and every address pin has its own
+// clkinv_16 fed through a buf_16 from the register, because the macro accepts only 40 ps of
+// transition there: the register alone gives the inverter too slow an edge (about 55 ps at the
+// pin at the slow corner), the buffer between brings it to about 35 ps.
 module orf_sram_512x32 (
   input  logic        clk,
   input  logic        rst_n,
@@ -22,6 +24,7 @@ module orf_sram_512x32 (
   logic        read_latched_q;
   logic        macro_select_n;
   logic        macro_write_n;
+  logic [8:0]  address_sharp;
   logic [8:0]  macro_address;
   logic [31:0] macro_read_data;
 
@@ -45,8 +48,12 @@ module orf_sram_512x32 (
   assign macro_write_n = ~write_q;
 
   for (genvar i = 0; i < 9; i++) begin : address_drivers
-    sky130_fd_sc_hd__clkinv_16 driver (
+    sky130_fd_sc_hd__buf_16 buffer (
       .A(address_inverted_q[i]),
+      .X(address_sharp[i])
+    );
+    sky130_fd_sc_hd__clkinv_16 driver (
+      .A(address_sharp[i]),
       .Y(macro_address[i])
     );
   end

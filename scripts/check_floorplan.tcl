@@ -29,11 +29,14 @@ set core_ly [um [$core yMin]]
 set core_ux [um [$core xMax]]
 set core_uy [um [$core yMax]]
 
-# Utilization and aspect ratio
+# Utilization and aspect ratio, fill left out
 set area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -141,6 +144,24 @@ foreach macro $macros {
       + abs([um $pin_y] - [um [expr {([$box yMin] + [$box yMax]) / 2}]])}]
     expect {$distance <= $address_driver_distance} \
       [format "%s: its inverter is %.1f um away, at most %.0f planned" $pin_name $distance $address_driver_distance]
+
+    # The inverter's input comes from a buffer beside it, for a sharp edge
+    set feeder {}
+    foreach other [[[$driver findITerm A] getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set feeder [$other getInst]
+      }
+    }
+    if {$feeder eq {} || ![regexp {__buf_(12|16)$} [[$feeder getMaster] getName]]} {
+      set kind [expr {$feeder eq {} ? "nothing" : [[$feeder getMaster] getName]}]
+      expect 0 "$pin_name: its inverter is fed by $kind, not by a buf_12 or buf_16"
+      continue
+    }
+    set feeder_box [$feeder getBBox]
+    set gap [expr {abs([um [expr {[$feeder_box xMin] + [$feeder_box xMax] - [$box xMin] - [$box xMax]}]] / 2.0) \
+      + abs([um [expr {[$feeder_box yMin] + [$feeder_box yMax] - [$box yMin] - [$box yMax]}]] / 2.0)}]
+    expect {$gap <= $address_driver_distance} \
+      [format "%s: its inverter's buffer is %.1f um away, at most %.0f planned" $pin_name $gap $address_driver_distance]
   }
 }
 

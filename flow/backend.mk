@@ -1,6 +1,6 @@
 # Clock trees, routing, the final views and the clock checks of the level orf.
 # OpenROAD reads its standard input once the script ends, so it gets none.
-.PHONY: cts route eco final gds clock-checks clock-negative-tests signoff
+.PHONY: cts route eco final gds clock-checks clock-negative-tests signoff views
 
 BACKEND := flow/corners.tcl $(COMMON)
 MACRO_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -79,7 +79,7 @@ clock-negative-tests: $(FINAL_DB)
 # Every check runs whatever the others give, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/orf
 
-signoff: $(FINAL_DB) $(BUILD)/final/orf.gds $(BUILD)/synth/orf.v $(BUILD)/place/global.odb $(BUILD)/place/stitched.odb
+signoff: $(FINAL_DB) $(BUILD)/final/orf.gds $(BUILD)/synth/orf.v $(BUILD)/place/global.odb $(BUILD)/place/stitched.odb views
 	@failed=""; \
 	check() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
 	check sign-off signoff run signoff/orf.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT); \
@@ -95,3 +95,22 @@ signoff: $(FINAL_DB) $(BUILD)/final/orf.gds $(BUILD)/synth/orf.v $(BUILD)/place/
 	check clock-negative-tests $(MAKE) --no-print-directory clock-negative-tests; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: the command and every own check passed"
+
+# Hand-off views: a timing model per corner, each in a session of its own,
+# and the abstract and netlist with the typical one. The committed copies in
+# views/ name the commit that they were written from.
+VIEW_CORNERS := slow typical fast
+
+$(BUILD)/handoff/orf_%.lib: $(FINAL_DB) flow/views.tcl
+	@mkdir -p $(@D)
+	$(call run,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl < /dev/null,views_$*)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/handoff/orf_$(corner).lib)
+	@mkdir -p views
+	@commit=$$(git rev-parse --short HEAD); \
+	{ echo "# Abstract of the routed block orf, written by flow/views.tcl (make views) from commit $$commit"; \
+	  cat $(BUILD)/handoff/orf.lef; } > views/orf.lef; \
+	for corner in $(VIEW_CORNERS); do \
+	  { echo "/* Timing model of the routed block orf at the $$corner corner, written by flow/views.tcl (make views) from commit $$commit */"; \
+	    cat $(BUILD)/handoff/orf_$$corner.lib; } > views/orf_$$corner.lib; \
+	done

@@ -160,7 +160,6 @@ foreach clock {clk_core clk_cfg} {
   # buffer sits just inside the core below the pin.
   set sinks $branch_points
   set depth 1
-  unset -nocomplain previous_count
   while {1} {
     if {[dict exists $gates_by_depth $depth]} {
       lappend sinks {*}[dict get $gates_by_depth $depth]
@@ -169,11 +168,11 @@ foreach clock {clk_core clk_cfg} {
     if {[llength $sinks] <= 2 * $trunk_fanout} {
       break
     }
-    if {[info exists previous_count] && [llength $sinks] >= $previous_count} {
-      error "$clock: trunk level $depth does not reduce [llength $sinks] sinks"
-    }
-    set previous_count [llength $sinks]
+    set count [llength $sinks]
     set sinks [add_level clock_trunk_${depth}_$clock $port_net $sinks $trunk_fanout $trunk_extent $root_master]
+    if {[llength $sinks] >= $count} {
+      error "$clock: trunk level $depth does not reduce $count sinks"
+    }
     incr depth
     puts "$clock: trunk level [expr {$depth - 1}] with [llength $sinks] buffers"
   }

@@ -167,7 +167,7 @@ negative-tests: $(BUILD)/place/global.odb $(BUILD)/place/stitched.odb
 ci-flow: $(BUILD)/place/global.odb
 
 ci:
-	signoff run signoff/orf.toml -j $(NUM_THREADS) --only lock,design,bench,mutants --out build/signoff-ci/function
+	signoff run signoff/orf.toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci/function
 	$(MAKE) ci-flow
 	signoff run signoff/orf.toml -j $(NUM_THREADS) --early $(BUILD)/place/global.odb --out build/signoff-ci/early
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/place/global.odb

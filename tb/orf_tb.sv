@@ -1362,12 +1362,25 @@ module orf_tb;
     wait_axil();
     send_frame(4, SCENE_WORKLOAD, 14);
 
-    // pauses inside a column, at its end and just after the next one starts
+    // a pause inside a column
     wait_input_beats(2 * POINTS + 100);
     pause_input(1500);
+
+    // A pause after an odd number of beats leaves a window row with its first return only, and the
+    // centre two beams below must wait for it. Here that row is beam 126 or 127.
+    wait_input_beats(2 * POINTS + 253);
+    pause_input(1500);
+    wait_input_beats(2 * POINTS + 255);
+    pause_input(1500);
+
+    // at the end of a column and just after the next one starts
     wait_input_beats(3 * POINTS);
     pause_input(1500);
     wait_input_beats(3 * POINTS + 4);
+    pause_input(1500);
+
+    // one beat before the end of the frame
+    wait_input_beats(4 * POINTS - 1);
     pause_input(1500);
     drain();
     $display("orf_tb sensor_rate: %0d cycles with an input beat waiting", input_waits);

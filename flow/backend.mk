@@ -1,6 +1,6 @@
 # Clock trees, routing, the final views and the clock checks of the level orf.
 # OpenROAD reads its standard input once the script ends, so it gets none.
-.PHONY: cts route eco final gds clock-checks clock-negative-tests signoff views
+.PHONY: cts route eco final gds clock-checks clock-negative-tests signoff views handoff
 
 BACKEND := flow/corners.tcl $(COMMON)
 MACRO_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -97,20 +97,19 @@ signoff: $(FINAL_DB) $(BUILD)/final/orf.gds $(BUILD)/synth/orf.v $(BUILD)/place/
 	echo "make signoff: the command and every own check passed"
 
 # Hand-off views: a timing model per corner, each in a session of its own,
-# and the abstract and netlist with the typical one. The committed copies in
-# views/ name the commit that they were written from.
+# and the abstract and netlist with the typical one. make handoff copies the
+# abstract and the models into views/, where sign-off compares them with the
+# ones just built.
 VIEW_CORNERS := slow typical fast
 
-$(BUILD)/handoff/orf_%.lib: $(FINAL_DB) flow/views.tcl
-	@mkdir -p $(@D)
+$(BUILD)/handoff/inputs.sha256: $(FINAL_DB) FORCE
+	$(call stamp,$< flow/views.tcl $(BACKEND) $(FUNC_SDC),$(THREADS))
+
+$(BUILD)/handoff/orf_%.lib: $(BUILD)/handoff/inputs.sha256
 	$(call run,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl < /dev/null,views_$*)
 
 views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/handoff/orf_$(corner).lib)
+
+handoff: views
 	@mkdir -p views
-	@commit=$$(git rev-parse --short HEAD); \
-	{ echo "# Abstract of the routed block orf, written by flow/views.tcl (make views) from commit $$commit"; \
-	  cat $(BUILD)/handoff/orf.lef; } > views/orf.lef; \
-	for corner in $(VIEW_CORNERS); do \
-	  { echo "/* Timing model of the routed block orf at the $$corner corner, written by flow/views.tcl (make views) from commit $$commit */"; \
-	    cat $(BUILD)/handoff/orf_$$corner.lib; } > views/orf_$$corner.lib; \
-	done
+	cp $(BUILD)/handoff/orf.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/handoff/orf_$(corner).lib) views/

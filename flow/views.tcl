@@ -31,8 +31,22 @@ close $constraints
 set ::clock_tree_built 1
 read_sdc $view_sdc
 
+# A first line that names the generator, in each format's comment
+proc add_header {path header} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set file [open $path w]
+  puts $file $header
+  puts -nonewline $file $text
+  close $file
+}
+
 write_timing_model -library_name orf_$corner $out/orf_$corner.lib
+add_header $out/orf_$corner.lib \
+  "/* Timing model of the routed block orf at the $corner corner, written by flow/views.tcl (make views) */"
 if {$corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $out/orf.lef
+  add_header $out/orf.lef "# Abstract of the routed block orf, written by flow/views.tcl (make views)"
   write_verilog $out/orf.v
 }

@@ -58,3 +58,12 @@ scheme = "other"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "scan_mode bypasses both synchronisers so that the tester drives each reset straight to its registers, and in shift every register takes its scan input"
+
+# hand-off views, copied from the build by make handoff
+[[rebuilt]]
+committed = "views/orf.lef"
+built = "build/orf/handoff/orf.lef"
+
+[[rebuilt]]
+committed = "views/orf_*.lib"
+built = "build/orf/handoff/orf_*.lib"

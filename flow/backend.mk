@@ -32,9 +32,15 @@ $(BUILD)/route/detailed.sha256: $(BUILD)/route/global.odb FORCE
 $(BUILD)/route/detailed.odb: $(BUILD)/route/detailed.sha256
 	$(call run,$(OPENROAD) flow/detailed_route.tcl < /dev/null,detailed_route)
 
-# Repair of what the extracted layout still misses, and antennas
-$(BUILD)/eco/inputs.sha256: $(BUILD)/route/detailed.odb FORCE
-	$(call stamp,$< flow/eco.tcl $(BACKEND) $(FUNC_SDC),$(THREADS))
+# Parasitics of the routed layout, then repair of what it still misses, and antennas
+$(BUILD)/eco/extract.sha256: $(BUILD)/route/detailed.odb FORCE
+	$(call stamp,$< flow/extract.tcl $(BACKEND),$(THREADS))
+
+$(BUILD)/eco/routed_slow.spef: $(BUILD)/eco/extract.sha256
+	$(call run,$(OPENROAD) flow/extract.tcl < /dev/null,extract)
+
+$(BUILD)/eco/inputs.sha256: $(BUILD)/eco/routed_slow.spef FORCE
+	$(call stamp,$(BUILD)/route/detailed.odb $< $(BUILD)/eco/routed_fast.spef flow/eco.tcl $(BACKEND) $(FUNC_SDC),$(THREADS))
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha256
 	$(call run,$(OPENROAD) flow/eco.tcl < /dev/null,eco)

@@ -10,17 +10,6 @@ set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set_routing_layers -signal [join $signal_layers -] -clock met4-met5
 
-proc extract_corners {out} {
-  define_process_corner -ext_model_index 0 X
-  foreach corner {slow fast} {
-    extract_parasitics -ext_model_file [dict get $::rc_rules $corner]
-    write_spef $out/eco_$corner.spef
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $out/eco_$corner.spef
-  }
-}
-
 # Every instance's place and master, to find the nets that repair touches
 proc snapshot {} {
   set cells [dict create]
@@ -28,6 +17,25 @@ proc snapshot {} {
     dict set cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
   }
   return $cells
+}
+
+# Cells that repair left alone are locked while new and resized ones are
+# legalised, so that the clock tree and most nets keep their routing
+proc place_touched {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
 }
 
 # Wires of the nets of new, moved or resized cells go, so that they are
@@ -57,7 +65,9 @@ proc destroy_touched_wires {before} {
   puts "eco: routing of $destroyed nets removed"
 }
 
-extract_corners $out
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/routed_$corner.spef
+}
 report_corners $out/before.rpt
 
 # Repair on extracted parasitics
@@ -66,9 +76,7 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization $utilization_max_pct
 repair_timing -setup -max_utilization $utilization_max_pct
 repair_hold
-detailed_placement
-check_placement
-assign_trunk_rule
+place_touched $before
 destroy_touched_wires $before
 global_route -end_incremental -congestion_report_file $out/congestion.rpt
 global_connect
@@ -99,7 +107,15 @@ if {[file exists $out/drc.rpt]} {
 puts "eco: $violations routing violations"
 write_db $out/eco.odb
 
-extract_corners $out
+# Timing of the repaired layout, after the database is written
+define_process_corner -ext_model_index 0 X
+foreach corner {slow fast} {
+  extract_parasitics -ext_model_file [dict get $rc_rules $corner]
+  write_spef $out/eco_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/eco_$corner.spef
+}
 report_corners $out/eco.rpt
 if {$violations > 0} {
   error "eco: detailed route left $violations violations, listed in $out/drc.rpt"

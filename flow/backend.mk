@@ -32,7 +32,10 @@ $(BUILD)/route/detailed.sha256: $(BUILD)/route/global.odb FORCE
 $(BUILD)/route/detailed.odb: $(BUILD)/route/detailed.sha256
 	$(call run,$(OPENROAD) flow/detailed_route.tcl < /dev/null,detailed_route)
 
-# Parasitics of the routed layout, then repair of what it still misses, and antennas
+# Parasitics of the routed layout, then repair of what it still misses, and
+# antennas. The final stage does not take this one yet: the detailed route
+# after repair starts with some 54,000 violations, as if routing afresh, and
+# runs over an hour at this size.
 $(BUILD)/eco/extract.sha256: $(BUILD)/route/detailed.odb FORCE
 	$(call stamp,$< flow/extract.tcl $(BACKEND),$(THREADS))
 
@@ -46,7 +49,7 @@ $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha256
 	$(call run,$(OPENROAD) flow/eco.tcl < /dev/null,eco)
 
 # Fill, views, parasitics and the GDS
-$(BUILD)/final/inputs.sha256: $(BUILD)/eco/eco.odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/route/detailed.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(BACKEND) $(FUNC_SDC),$(THREADS))
 
 $(BUILD)/final/orf.odb $(BUILD)/final/orf.gds &: $(BUILD)/final/inputs.sha256

@@ -40,6 +40,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is inserted after synthesis: flops are swapped after the floorplan and the chains stitched after global placement"
 
+# AXI4-Lite ports that the register map leaves without function
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "every response is OKAY, so both response fields are tied to 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "registers are word aligned with address bits 1:0 ignored, and no register is wider than 16 bits, so the upper write data bits and their byte strobes are never used"
+
 # resets
 [[crossing]]
 scheme = "synchroniser"

@@ -3,7 +3,9 @@ Runs
 
 One row per run that decided something. Figures are at the slow corner in
 ``func`` unless a column says otherwise. Hold, overflow and DRC need the clock
-tree and routing. The routed run was exploratory, on an earlier placement.
+tree and routing. The first routed run was exploratory, on an earlier
+placement. The first full pass is the first run of ``make signoff`` from a
+clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -48,3 +50,33 @@ tree and routing. The routed run was exploratory, on an earlier placement.
      - 0 markers, 85 antenna nets
      - about 94,600 cells, 48.8% before the tree
      - first routed run, exploratory
+   * - clock-tree structures, tree stage only
+     - 8d2a754 placement
+     - clock tree
+     - not repaired
+     - not repaired
+     - not run
+     - not run
+     - not run
+     - worst insertion 3.54 to 4.16 ns (estimate)
+     - clock tree structure
+   * - routability-driven placement
+     - 40a787b (variant)
+     - global route
+     - -0.562 (detailed placement)
+     - -5.658
+     - not run
+     - 48 extra iterations, stopped
+     - not run
+     - 49.5%
+     - first full pass
+   * - first full pass, ``make signoff``
+     - aca7b76
+     - GDS, sign-off
+     - +0.233
+     - 0
+     - -0.072 (shift, tt)
+     - 0
+     - 0 router markers, 0 DRC, 69 antenna nets
+     - 69,721 cells, 50.4%
+     - first full pass

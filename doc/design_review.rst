@@ -120,7 +120,8 @@ passes.
        3.5 ns insertion limit is met with that tree.
      - first full sign-off run (clocks check), the project's
        clock-slew and insertion scripts on the routed design
-     - open until the clock tree is built
+     - open: the first full pass reads 210 ps at typical register clock
+       pins and 3.840 ns of insertion on the routed layout
    * - R9
      - Port 0's clock, chip select, write enable and address bits 2 to 8 are
        on the macro's west face. Pair 0 flush with the west core edge cannot
@@ -131,7 +132,8 @@ passes.
        inverters and request registers sit at the pins.
      - placed floorplan check in CI (channel widths, driver
        positions), a clean global route
-     - floorplan check passes in CI; global route open
+     - floorplan check passes in CI; the first full pass routed with no
+       overflow
    * - R10
      - Flat synthesis merges the equal centre copy registers of the five lanes
        into one broadcast net, which the copies exist to avoid.

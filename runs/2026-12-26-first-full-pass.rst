@@ -113,6 +113,21 @@ The project's own checks on the same layout:
    * - trunk layers
      - fail: 96 wires on met1 to met3 (7,640 um of met3)
 
+Second run
+----------
+
+With the pending rows brought up to date, the two port lists under
+``[[allow]]`` and the hand-off views committed, ``make signoff`` ran again in the
+same clone at commit 2d27c39. No stage was rebuilt, since no stage's inputs had
+changed, and the command gave::
+
+   SIGNOFF OPEN orf (not signed off): 25 passed; open: antenna, slack, clocks,
+   electrical, goals, record; not applicable: frozen, levels, faults
+
+The own checks gave the same results as above, so make signoff itself still
+fails on insertion delay, clock-net slew and trunk layers, which stand in
+``signoff/pending`` under the project's own keys.
+
 Diagnosis
 ---------
 

@@ -16,11 +16,13 @@ and fill in grey (wires are not drawn): SRAM pairs in two rows, converter
 (orange), register array (blue) and lanes (green) in the corridor between them.
 
 **Status: not signed off.** `make signoff` from a clean checkout runs every
-stage to GDS, the sign-off command and the project's own checks. Its first run
-(commit aca7b76) ended with every sign-off failure listed in `signoff/pending`
-(antenna, hold, clock-pin slew, data slew and capacitance, the throughput goal
-and the record) and three own checks failing (insertion delay, clock-net slew,
-trunk layers). The record is runs/2026-12-26-first-full-pass.rst.
+stage to GDS, the sign-off command and the project's own checks. In a clone
+with an empty build folder it ended with SIGNOFF OPEN at commit 2d27c39: 25
+checks pass (among them gatesim, equivalence, crossings, routing, IR drop, DRC
+and LVS), and antenna, slack (hold), clocks (register clock-pin slew), electrical,
+the throughput goal and the record are open and listed in `signoff/pending`.
+Three own checks fail and are listed there too: insertion delay, clock-net slew
+and trunk layers. The record is runs/2026-12-26-first-full-pass.rst.
 
 **RTL freeze** is declared at commit 40a787b, the last change to `rtl/`. The
 outline is fixed with it: die 2594.4 x 1863.2 um (4.834 mm²), core 2564.04 x
@@ -67,8 +69,9 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   through `signoff run --only lock,design,bench,mutants,coverage`, synthesis, floorplan
   and global placement, `signoff run --early` on the placed database, the
   floorplan check, the aging-derate check, the four-state reset check, scan
-  shift, and the negative test of every own check. It took 19 minutes in a
-  clean clone at 8 threads before coverage joined it.
+  shift, and the negative test of every own check (24 cases). `.ci/run` took
+  19 min 42 s in a clean clone of commit 2d27c39 at 8 threads, with an empty
+  HOME.
 - `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`,
   `make cts`, `make route`, `make final`, `make gds` build the stages into
   `build/orf/`. `make views` writes the hand-off views (abstract LEF, a timing

@@ -3,7 +3,7 @@
 kind = "block"
 kit = "sky130hd"
 
-# twice the planned 36,000 cells
+# twice the 36,000 cells first planned; the first synthesis gave 59,381 at four lanes
 cells = 72000
 
 [limits]
@@ -91,7 +91,20 @@ modes = ["func"]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
 
-# sustained throughput at the planned five lanes, from the bench's workload run
+# sustained throughput, ceil(49/LANES) at the four lanes set after the first synthesis
 [[goal]]
 figure = "bench_cycles_per_point"
-max = 10.0
+max = 13.0
+
+# outline fixed at RTL freeze: die 2594.4 x 1863.2 um
+[[goal]]
+figure = "die_area_um2"
+min = 4833000
+max = 4834800
+
+# outline 1.4:1, width to height
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.386
+max = 1.414

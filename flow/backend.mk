@@ -96,7 +96,7 @@ signoff: $(FINAL_DB) $(BUILD)/final/orf.gds $(BUILD)/synth/orf.v $(BUILD)/place/
 	check unit-cells $(MAKE) --no-print-directory unit-cells; \
 	check aging-derate tclsh scripts/check_aging_derate.tcl $(FUNC_SDC) constraints/shift.sdc; \
 	check four-state scripts/four_state_reset.sh; \
-	check scan-shift env SCAN_DB=$(BUILD)/place/stitched.odb scripts/scan_shift.sh; \
+	check scan-shift env SCAN_DB=$(FINAL_DB) scripts/scan_shift.sh; \
 	check clock-report env $(CLOCK_CHECK) $(OPENROAD) scripts/clock_report.tcl; \
 	check clock-slew env $(CLOCK_CHECK) $(OPENROAD) scripts/clock_slew.tcl; \
 	check trunks env $(CLOCK_CHECK) $(OPENROAD) scripts/check_trunks.tcl; \

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan shift simulation of the stitched netlist in Icarus: [SCAN_DB=file.odb] scripts/scan_shift.sh [tests/cases/scan_shift_CASE.tcl]
+# Scan shift simulation of a stitched or final netlist in Icarus: [SCAN_DB=file.odb] scripts/scan_shift.sh [tests/cases/scan_shift_CASE.tcl]
 set -euo pipefail
 cd "$(dirname "${BASH_SOURCE[0]}")/.."
 

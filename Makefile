@@ -126,6 +126,15 @@ four-state:
 scan-shift: $(BUILD)/place/stitched.odb
 	SCAN_DB=$< scripts/scan_shift.sh
 
+# Testbench runs with the internal checks bound into the RTL, and each planted fault that one of
+# them or the scan-mode run must catch
+.PHONY: internal-checks internal-check-faults
+internal-checks:
+	scripts/internal_checks.sh
+
+internal-check-faults:
+	ls tests/cases/internal_*.patch | NUM_THREADS=2 xargs -P $$(( $(NUM_THREADS) / 2 )) -n 1 scripts/internal_checks.sh
+
 # Each case must make its check fail with the message named in the case
 negative-tests: $(BUILD)/place/global.odb $(BUILD)/place/stitched.odb
 	@mkdir -p $(BUILD)/negative
@@ -173,6 +182,7 @@ ci:
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/place/global.odb
 	tclsh scripts/check_aging_derate.tcl $(FUNC_SDC) constraints/shift.sdc
 	$(MAKE) four-state
+	$(MAKE) internal-checks
 	$(MAKE) scan-shift
 	$(MAKE) negative-tests CHECK_DB=$(BUILD)/place/global.odb
 

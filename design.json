@@ -26,7 +26,7 @@
   "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": true}],
   "bench": {
     "top": "orf_tb",
-    "files": ["tb/orf_model_pkg.sv", "tb/orf_tb.sv"],
+    "files": ["tb/orf_model_pkg.sv", "tb/orf_check_pkg.sv", "tb/orf_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,

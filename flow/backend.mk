@@ -96,6 +96,8 @@ signoff: $(FINAL_DB) $(BUILD)/final/orf.gds $(BUILD)/synth/orf.v $(BUILD)/place/
 	check unit-cells $(MAKE) --no-print-directory unit-cells; \
 	check aging-derate tclsh scripts/check_aging_derate.tcl $(FUNC_SDC) constraints/shift.sdc; \
 	check four-state scripts/four_state_reset.sh; \
+	check internal-checks scripts/internal_checks.sh; \
+	check internal-check-faults $(MAKE) --no-print-directory internal-check-faults; \
 	check scan-shift env SCAN_DB=$(FINAL_DB) scripts/scan_shift.sh; \
 	check clock-report env $(CLOCK_CHECK) $(OPENROAD) scripts/clock_report.tcl; \
 	check clock-slew env $(CLOCK_CHECK) $(OPENROAD) scripts/clock_slew.tcl; \

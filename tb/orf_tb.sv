@@ -173,6 +173,7 @@ module orf_tb;
   int cfg_since_release;
   int core_resets;
   int cfg_resets;
+  int reset_stages;
   bit checking;
 
   // reference model and register mirror
@@ -322,6 +323,12 @@ module orf_tb;
       $display("orf_tb edge %0d: %s", edge_number, message);
     if (error_count >= ERRORS_TO_STOP)
       finish_fail("too many errors");
+  endtask
+
+  // failures of the internal checks, when a build binds them into the RTL
+  task automatic take_internal_failures();
+    while (orf_check_pkg::failures.size() > 0)
+      report({"internal check: ", orf_check_pkg::failures.pop_front()});
   endtask
 
   // register mirror
@@ -560,27 +567,29 @@ module orf_tb;
     end
   endtask
 
-  // Each reset passes two synchroniser stages and clears its flops at the third
-  // edge, so ports hold their reset values from the fourth low edge until the
-  // domain leaves reset at the third edge after release.
+  // Each reset passes its synchroniser's reset_stages (two, or none while scan_mode
+  // bypasses them) and clears its flops at the next edge. Ports hold their reset
+  // values from the low edge after that until the domain leaves reset, at edge
+  // reset_stages + 1 after release.
   task automatic check_reset_ports(input bit cfg_edge);
-    if (core_low >= 4 || (core_since_release >= 1 && core_since_release <= 3)) begin
+    if (core_low >= reset_stages + 2 || (core_since_release >= 1 && core_since_release <= reset_stages + 1)) begin
       if (sampled_s_ready)
         report("s_axis_tready is high while the core is in reset");
       if (sampled_m_valid)
         report("m_axis_tvalid is high while the core is in reset");
     end
-    if (core_since_release == 4 && !sampled_s_ready)
-      report("s_axis_tready did not rise at the third clk_core edge after reset");
+    if (core_since_release == reset_stages + 2 && !sampled_s_ready)
+      report($sformatf("s_axis_tready did not rise at clk_core edge %0d after reset", reset_stages + 1));
 
-    if (cfg_edge && (cfg_low >= 4 || (cfg_since_release >= 1 && cfg_since_release <= 3))) begin
+    if (cfg_edge && (cfg_low >= reset_stages + 2
+                     || (cfg_since_release >= 1 && cfg_since_release <= reset_stages + 1))) begin
       if (sampled_awready || sampled_wready || sampled_arready || sampled_bvalid || sampled_rvalid)
         report("a register interface ready or valid is high while clk_cfg is in reset");
     end
   endtask
 
   function automatic bit cfg_settled();
-    return cfg_low == 0 && !(cfg_since_release >= 1 && cfg_since_release <= 3);
+    return cfg_low == 0 && !(cfg_since_release >= 1 && cfg_since_release <= reset_stages + 1);
   endfunction
 
   task automatic observe_read();
@@ -590,7 +599,7 @@ module orf_tb;
     // held read data
     if (axil_held_r && (!sampled_rvalid || sampled_rdata != held_rdata))
       report("read data changed or vanished before rready");
-    axil_held_r = sampled_rvalid && !sampled_rready && cfg_low < 3;
+    axil_held_r = sampled_rvalid && !sampled_rready && cfg_low < reset_stages + 1;
     held_rdata = sampled_rdata;
 
     if (sampled_arready && sampled_rvalid && !sampled_rready)
@@ -647,7 +656,7 @@ module orf_tb;
 
     if (axil_held_b && !sampled_bvalid)
       report("bvalid fell before bready");
-    axil_held_b = sampled_bvalid && !sampled_bready && cfg_low < 3;
+    axil_held_b = sampled_bvalid && !sampled_bready && cfg_low < reset_stages + 1;
 
     if (sampled_awready && sampled_bvalid && !sampled_bready)
       report("awready is high while a write response waits");
@@ -737,7 +746,7 @@ module orf_tb;
     if (output_held && (!sampled_m_valid || sampled_m_data != held_data || sampled_m_last != held_last
                         || sampled_m_user != held_user))
       report("output beat changed or vanished before m_axis_tready");
-    output_held = sampled_m_valid && !sampled_m_ready && core_low < 3;
+    output_held = sampled_m_valid && !sampled_m_ready && core_low < reset_stages + 1;
     held_data = sampled_m_data;
     held_last = sampled_m_last;
     held_user = sampled_m_user;
@@ -755,14 +764,15 @@ module orf_tb;
                        column.index, model.output_point));
       finish_fail("output ahead of input");
     end
+
+    // The message is built in parts because Verilator reads only a single literal as a format.
     if (sampled_m_data != expected_data || sampled_m_last != expected_last || sampled_m_user != expected_user)
-      report($sformatf({"frame %0d column %0d point %0d (beam %0d return %0d): got data 0x%016x last %0d ",
-                        "keep %0d support %0d user[1:0] %0d, expected data 0x%016x last %0d keep %0d ",
-                        "support %0d user[1:0] %0d"},
-                       column.frame.number, column.index, model.output_point, model.output_point >> 1,
-                       model.output_point & 1, sampled_m_data, sampled_m_last, sampled_m_user[2], sampled_m_user[8:3],
-                       sampled_m_user[1:0], expected_data, expected_last, expected_user[2], expected_user[8:3],
-                       expected_user[1:0]));
+      report({$sformatf("frame %0d column %0d point %0d (beam %0d return %0d): ", column.frame.number, column.index,
+                        model.output_point, model.output_point >> 1, model.output_point & 1),
+              $sformatf("got data 0x%016x last %0d keep %0d support %0d user[1:0] %0d, ", sampled_m_data,
+                        sampled_m_last, sampled_m_user[2], sampled_m_user[8:3], sampled_m_user[1:0]),
+              $sformatf("expected data 0x%016x last %0d keep %0d support %0d user[1:0] %0d", expected_data,
+                        expected_last, expected_user[2], expected_user[8:3], expected_user[1:0])});
     if (model.output_column == hand_column)
       check_hand_beat(model.output_point, expected_user);
     if (model.output_point == 0)
@@ -794,11 +804,11 @@ module orf_tb;
       observe_output();
     advance_waiting();
 
-    if (core_low == 3)
+    if (core_low == reset_stages + 1)
       core_reset_acts();
-    if (cfg_edge && cfg_low == 3)
+    if (cfg_edge && cfg_low == reset_stages + 1)
       cfg_reset_acts();
-    if (cfg_edge && cfg_low == 2) begin
+    if (cfg_edge && cfg_low == (reset_stages > 0 ? reset_stages : 1)) begin
       write_address_active = 0;
       read_address_active = 0;
       write_response.delete();
@@ -871,7 +881,7 @@ module orf_tb;
 
   task automatic drive_axil();
     bit aborted;
-    aborted = !rst_cfg_n && cfg_low >= 2;
+    aborted = !rst_cfg_n && cfg_low >= reset_stages;
     poll_registers();
 
     // write address and data
@@ -933,6 +943,7 @@ module orf_tb;
       @(posedge clk_core);
       #1;
       observe();
+      take_internal_failures();
       drive();
       if (edge_number > watchdog_edges)
         finish_fail("watchdog");
@@ -1200,6 +1211,7 @@ module orf_tb;
     cfg_since_release = 0;
     core_resets = 0;
     cfg_resets = 0;
+    reset_stages = 2;
     checking = 0;
     config_k = DEFAULT_K;
     config_min_radius = DEFAULT_MIN_RADIUS;
@@ -1290,6 +1302,7 @@ module orf_tb;
   endtask
 
   task automatic finish_run();
+    string figures;
     drain();
     output_hold = 0;
     output_with_read = 0;
@@ -1300,6 +1313,18 @@ module orf_tb;
     wait_axil();
     $display("orf_tb %s: %0d input beats, %0d output beats, %0d register reads, %0d writes, %0d core and %0d cfg resets",
              test_name, input_beats, output_beats, register_reads, register_writes, core_resets, cfg_resets);
+    take_internal_failures();
+    if (orf_check_pkg::checkers == 0) begin
+      $display("orf_tb %s: internal checks absent, none bound into this build", test_name);
+    end else begin
+      figures = $sformatf("%0d cycles, %0d ring reads, %0d ring writes", orf_check_pkg::cycles_checked,
+                          orf_check_pkg::ring_reads, orf_check_pkg::ring_writes);
+      figures = {figures, $sformatf(", closest read after a write %0d cycles, closest rewrite after a read %0d cycles",
+                                    orf_check_pkg::closest_read_after_write, orf_check_pkg::closest_write_after_read)};
+      figures = {figures, $sformatf(", load latency %0d to %0d cycles", orf_check_pkg::shortest_load_latency,
+                                    orf_check_pkg::longest_load_latency)};
+      $display("orf_tb %s: internal checks over %s", test_name, figures);
+    end
     if (error_count > 0)
       finish_fail("mismatches");
     $display("BENCH PASS");
@@ -1741,11 +1766,76 @@ module orf_tb;
       report($sformatf("count read at edge %0d, the reset aimed at %0d", last_read_edge, target));
     wait_reset_over();
 
+    scan_mode_resets();
+
     // traffic after all of it
     poll_enable = 1;
     write_config(16'h0100, 16'd100, 6'd3);
     send_frame(1, SCENE_DUAL, 0);
     drain();
+  endtask
+
+  // With scan_mode high each reset pin reaches its flops without the synchroniser,
+  // so a domain is in reset from the first edge that sees its pin low and leaves
+  // reset at the first edge that sees it high. The mode changes only while both
+  // pins have been high for longer than the synchroniser, where both paths agree.
+  task automatic scan_mode_resets();
+    longint release_edge;
+    int frames;
+    int core_before;
+    int cfg_before;
+    register_access_t access;
+
+    // idle ports, then the bypass
+    poll_enable = 0;
+    wait_axil();
+    drain();
+    wait_edges(8);
+    scan_mode = 1'b1;
+    reset_stages = 0;
+    wait_edges(8);
+    if (!s_axis_tready)
+      report("s_axis_tready is low in scan mode before any reset");
+
+    // core reset alone, then a start of frame waiting from the first cycle after release
+    frames = model.frames_seen();
+    core_before = core_resets;
+    cfg_before = cfg_resets;
+    schedule_core_reset(edge_number, 4);
+    release_edge = core_reset_until;
+    send_frame(1, SCENE_DUAL, 0);
+    input_queue[0].at_edge = release_edge + 1;
+    wait_frames_started(frames + 1, 2000);
+    if (last_start_edge != release_edge + 2)
+      report($sformatf("first beat after the scan-mode core reset taken at edge %0d, expected %0d",
+                       last_start_edge, release_edge + 2));
+    drain();
+    read_all_registers();
+    wait_axil();
+
+    // configuration reset alone, with a read waiting from the first cycle after release
+    write_config(16'h0480, 16'd60, 6'd4);
+    wait_axil();
+    schedule_cfg_reset(edge_number, 4);
+    release_edge = cfg_reset_until;
+    access = access_of(ADDRESS_K, 0, 0);
+    access.start_edge = release_edge;
+    read_queue.push_back(access);
+    wait_axil();
+    if (last_read_edge != first_cfg_edge_after(release_edge) + 2)
+      report($sformatf("first read after the scan-mode clk_cfg reset taken at edge %0d, expected %0d",
+                       last_read_edge, first_cfg_edge_after(release_edge) + 2));
+    read_all_registers();
+    wait_axil();
+    if (core_resets != core_before + 1 || cfg_resets != cfg_before + 1)
+      report($sformatf("scan mode saw %0d core and %0d cfg resets, expected one of each",
+                       core_resets - core_before, cfg_resets - cfg_before));
+
+    // back through the synchronisers
+    wait_edges(8);
+    scan_mode = 1'b0;
+    reset_stages = 2;
+    wait_edges(8);
   endtask
 
   task automatic register_strobes(input logic [7:0] address);
@@ -2077,6 +2167,14 @@ module orf_tb;
       random_state = (random_state ^ 64'(test_name[i])) * 64'h0000_0100_0000_01B3;
     if ($value$plusargs("seed=%d", seed))
       random_state = random_state ^ (64'(seed) * 64'hD6E8_FEB8_6659_FD93);
+
+    // A ring row is handed over before the lanes finish with it, which is safe only while a
+    // new point needs longer to reach the ring than a centre needs the lanes.
+    if (orf_pkg::CONVERTER_LATENCY + 4 <= (orf_pkg::NEIGHBOURS + orf_pkg::LANES - 1) / orf_pkg::LANES)
+      finish_fail($sformatf("hand-over margin: CONVERTER_LATENCY + 4 = %0d is not above ceil(49/LANES) = %0d",
+                            orf_pkg::CONVERTER_LATENCY + 4,
+                            (orf_pkg::NEIGHBOURS + orf_pkg::LANES - 1) / orf_pkg::LANES));
+
     start_run();
     case (test_name)
       "workload": run_workload();

@@ -353,7 +353,10 @@ Scan
 ----
 
 In functional use ``scan_en`` and ``scan_mode`` are 0. With ``scan_mode`` at 1
-each reset pin reaches its registers without the synchroniser. With ``scan_en``
+each reset pin reaches its registers without the synchroniser, so the two
+synchroniser edges drop out of the count above. A domain then leaves reset at
+edge 1, and the earliest input transfer and the earliest AXI4-Lite handshake
+complete at edge 2 of their clocks. With ``scan_en``
 at 1 every register shifts from ``scan_in[i]`` to ``scan_out[i]`` along chain
 ``i``, all clock gates are open, and the SRAMs are deselected. Chains 0 to 6
 are clocked by ``clk_core`` and chain 7 by ``clk_cfg``. Shift runs at 20 MHz on

@@ -17,6 +17,9 @@ export BUILD_DIR := $(BUILD)
 export NUM_THREADS
 export SDC_FILE := $(FUNC_SDC)
 
+# The kit where this machine installs it, unless the environment names another
+export PDK_ROOT ?= /opt/pdk
+
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 MACRO_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib

@@ -2,8 +2,345 @@ Range-image outlier filter: integration notes
 =============================================
 
 The SoC carries two instances of ``orf``, one for each front lidar head. Each
-instance is a hard block with six SRAM macros inside, delivered as the views
-below. This note says what the top level must provide and what it can rely on.
+instance is a hard block of 2594.4 x 1863.2 um on sky130hd with six SRAM macros
+inside, and it is delivered as a GDS, a LEF abstract, a Liberty timing model per
+corner, the scan-inserted netlist, the parasitics and the constraints of both
+modes. This note says what the chip must provide at the block's pins and what it
+can rely on there.
+
+Every figure below comes from the last full run, at commit 2d27c39, and is
+printed by the script or make target named beside it. The layout will be
+rebuilt, so the figures of a later run are those that the same targets print
+for it, and this note is brought up to date from them.
+
+Pins
+----
+
+The input stream enters on the west edge and the output stream leaves on the
+east edge, both on met3 around the middle of the die height. The AXI4-Lite,
+reset and scan pins sit on the north edge in the east strip on met2, and both
+clock pins are on the north edge on met4, above the channel that carries the
+clock trunk. Positions count from the die origin, along x on the north edge and
+along y on the west and east edges, and the count of a supply is its number of
+strap ends. The table is printed by ``make pin-table``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - count
+     - from (um)
+     - to (um)
+   * - north
+     - met4
+     - ``clk_cfg``
+     - 1
+     - 1562.3
+     - 1562.3
+   * - north
+     - met4
+     - ``clk_core``
+     - 1
+     - 1534.7
+     - 1534.7
+   * - north
+     - met2
+     - ``rst_*``
+     - 2
+     - 2374.2
+     - 2375.1
+   * - north
+     - met2
+     - ``s_axil_*``
+     - 98
+     - 2310.7
+     - 2559.1
+   * - north
+     - met2
+     - ``scan_*``
+     - 18
+     - 2381.6
+     - 2538.9
+   * - west
+     - met5
+     - ``VGND``
+     - 134
+     - 31.8
+     - 1827.0
+   * - west
+     - met5
+     - ``VPWR``
+     - 134
+     - 45.4
+     - 1840.6
+   * - west
+     - met3
+     - ``s_axis_*``
+     - 69
+     - 885.5
+     - 978.0
+   * - east
+     - met5
+     - ``VGND``
+     - 134
+     - 31.8
+     - 1827.0
+   * - east
+     - met5
+     - ``VPWR``
+     - 134
+     - 45.4
+     - 1840.6
+   * - east
+     - met3
+     - ``m_axis_*``
+     - 76
+     - 880.1
+     - 982.1
+
+Signals inside the block use met1 to met4, and met5 carries the power straps and
+the clock trunks. The abstract obstructs met1 to met5 over the whole block, so
+the chip routes no wire across it.
+
+Clocks
+------
+
+``clk_core`` runs at 78.6432 MHz (12.71565 ns) and ``clk_cfg`` at exactly half
+that (25.4313 ns). Both must come from one source with their rising edges
+aligned at the block's pins. Every path between the two domains is timed inside
+the block as a single-cycle path with no synchroniser, with both pins taken as
+aligned and 50 ps of hold uncertainty, so any offset that the chip leaves
+between the two pins adds directly to those paths. In scan shift both pins run
+at 20 MHz from the tester.
+
+The chip balances its own sinks against the block's insertion delay. The table
+gives it from an ideal edge at each pin to the register clock pins, with the
+extracted parasitics of each corner and no derate, which is how the Liberty
+models carry it: the earliest and latest register equal their
+``min_clock_tree_path`` and ``max_clock_tree_path`` to the picosecond. The block's
+own port budgets count from the mean. The table is printed by
+``make clock-insertion``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest register (ns)
+     - mean register (ns)
+     - latest register (ns)
+     - macro clock pins (ns)
+   * - ``clk_core``
+     - slow
+     - 2.276
+     - 2.909
+     - 3.420
+     - 2.886 to 3.230
+   * - ``clk_core``
+     - typical
+     - 1.249
+     - 1.616
+     - 1.900
+     - 1.593 to 1.806
+   * - ``clk_core``
+     - fast
+     - 0.831
+     - 1.071
+     - 1.264
+     - 1.051 to 1.191
+   * - ``clk_cfg``
+     - slow
+     - 2.390
+     - 2.476
+     - 2.567
+     - none
+   * - ``clk_cfg``
+     - typical
+     - 1.295
+     - 1.355
+     - 1.417
+     - none
+   * - ``clk_cfg``
+     - fast
+     - 0.864
+     - 0.909
+     - 0.954
+     - none
+
+The specification allows 3.5 ns of insertion delay at the slow corner. From an
+ideal edge the latest ``clk_core`` register is at 3.420 ns, but the block's own
+insertion check (``scripts/clock_report.tcl``) drives the pin through the
+``sky130_fd_sc_hd__buf_2`` of the port budgets and applies the 1.09 late derate,
+and reads 3.840 ns, so this target is still open. The mean ``clk_cfg`` register
+is about 0.43 ns earlier than the mean ``clk_core`` register at the slow corner.
+
+Resets
+------
+
+Both resets are active low. Each is synchronised in its own domain on assertion
+and on release by a two-stage synchroniser, so the chip can assert and release
+them at any time, but the clocks must run while a reset is low. Inside the
+block each pin reaches its synchroniser within one ``clk_core`` period. Counting
+the first rising edge at which a pin is seen high as edge 1, its domain leaves
+reset at edge 3, and the interface specification (section Resets) gives the
+first cycle in which each port accepts a transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - clock
+     - minimum length
+     - asserted alone
+   * - ``rst_core_n``
+     - ``clk_core``
+     - 4 cycles (50.9 ns)
+     - clears the stream path, frames in progress, slots, counts and status, and
+       holds ``s_axis_tready`` and ``m_axis_tvalid`` low. The configuration
+       registers keep their values, and the block resumes at the next start of
+       frame.
+   * - ``rst_cfg_n``
+     - ``clk_cfg``
+     - 4 cycles (101.7 ns)
+     - returns the configuration registers to their defaults and holds the
+       AXI4-Lite ready and valid outputs low. Frames in progress keep the
+       configuration they sampled, and the counts and status are kept.
+
+When both are asserted together, each still needs its own length.
+
+Scan
+----
+
+Scan is full, with eight chains, each inside one clock domain, so no lockup
+latch is needed. Each chain enters at ``scan_in[i]`` and leaves at
+``scan_out[i]`` through a buffer next to the pin. The test pins take these values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_en``
+     - ``scan_mode``
+     - clocks
+     - effect
+   * - functional
+     - 0
+     - 0
+     - 78.6432 and 39.3216 MHz
+     - normal operation, ``scan_in`` ignored
+   * - shift
+     - 1
+     - 1
+     - 20 MHz on both pins
+     - every register shifts along its chain, every clock gate is open, the
+       SRAMs are deselected and each reset pin reaches its registers past the
+       synchroniser
+
+The functional mode is timed with ``scan_en`` and ``scan_mode`` at 0 and the scan
+ports at half the period of their clock, and the shift mode with both at 1 and
+10 ns of tester delay on every port. No capture mode with ``scan_mode`` at 1 and
+``scan_en`` at 0 is constrained apart from these two. In functional use the chip
+ties ``scan_en`` and ``scan_mode`` to 0. ``scan_out`` toggles in functional use,
+since it follows the last register of its chain.
+
+The chains, traced from the routed database by ``scripts/scan_chains.tcl``
+(written to the handoff folder by ``make handoff``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - output
+     - clock
+     - length
+     - first register
+     - last register
+   * - ``scan_in[0]``
+     - ``scan_out[0]``
+     - ``clk_core``
+     - 1290
+     - ``u_sram_angle_0/address_inverted_q[8]$_DFF_P_``
+     - ``u_sram_angle_1/write_data_q[5]$_DFF_P_``
+   * - ``scan_in[1]``
+     - ``scan_out[1]``
+     - ``clk_core``
+     - 1290
+     - ``u_sram_angle_1/write_data_q[28]$_DFF_P_``
+     - ``u_sram_angle_1/read_data[19]$_DFFE_PP_``
+   * - ``scan_in[2]``
+     - ``scan_out[2]``
+     - ``clk_core``
+     - 1290
+     - ``u_sram_angle_1/read_data[31]$_DFFE_PP_``
+     - ``u_axis_in/column_count_q[7]$_SDFFE_PN0P_``
+   * - ``scan_in[3]``
+     - ``scan_out[3]``
+     - ``clk_core``
+     - 1290
+     - ``u_sram_angle_2/address_inverted_q[8]$_DFF_P_``
+     - ``u_sram_angle_2/write_data_q[6]$_DFF_P_``
+   * - ``scan_in[4]``
+     - ``scan_out[4]``
+     - ``clk_core``
+     - 1290
+     - ``u_sram_angle_2/write_data_q[18]$_DFF_P_``
+     - ``u_sram_angle_2/write_data_q[23]$_DFF_P_``
+   * - ``scan_in[5]``
+     - ``scan_out[5]``
+     - ``clk_core``
+     - 1290
+     - ``u_sram_angle_2/write_data_q[31]$_DFF_P_``
+     - ``u_axis_in/spare_config_q[7]$_DFFE_PP_``
+   * - ``scan_in[6]``
+     - ``scan_out[6]``
+     - ``clk_core``
+     - 1291
+     - ``u_axis_out/frame_count[14]$_SDFFE_PN0P_``
+     - ``u_axis_out/frames_q[28]$_SDFF_PN0_``
+   * - ``scan_in[7]``
+     - ``scan_out[7]``
+     - ``clk_cfg``
+     - 81
+     - ``u_axil_regs/s_axil_rvalid$_SDFFE_PN0P_``
+     - ``u_axil_regs/s_axil_arready$_SDFF_PN0_``
+
+The chains hold every one of the 9,112 scan registers. The shift simulation of
+the stitched netlist (``make scan-shift``) shifts a pattern through every chain.
+
+Power
+-----
+
+The supplies are ``VPWR`` and ``VGND``. The block's grid has met1 rails, met4
+vertical straps (1.6 um at a 27.14 um pitch) and met5 horizontal straps (1.6 um
+at a 27.2 um pitch), and met5 crosses the macros to reach their met4 rings. Each
+met5 strap ends in a pin at both the west and the east edge, 134 for each net
+on each edge, and the chip's met5 grid connects there by abutment. The block's
+drop analysis is fed at these strap ends alone, so the chip must bring both
+edges to its supply.
+
+Sign-off measured a static drop of 0.23% (4.1 mV) at 88.4 mW on the bench's
+workload, with 5 mW added for each SRAM. The drops of the chip's grid and the
+block's grid add. Taking the specification's 3% per rail as the budget from the
+chip's supply down to the block's cells, the block uses 7.7% of that budget and
+leaves 2.77% (about 50 mV at 1.8 V) for the chip's grid down to the strap ends.
+The SRAM power comes from its typical-only Liberty view, so the drop is an
+estimate.
+
+SRAM address pins
+-----------------
+
+The SRAM's Liberty view limits the transition on its address pins to 40 ps,
+which no cell of the library meets at the slow corner, so sign-off lists these
+pins under ``[[timing.macro_pin]]`` with a written reason. The 40 ps is measured
+from 10% to 90%, which is 30 ps in the cells' 20% to 80% terms. A
+``sky130_fd_sc_hd__clkinv_16`` into the pin's 6.9 fF gives 27 ps from an ideal
+edge and 29 to 32 ps from any register-fed stage tried, which is 39 to 43 ps in
+the macro's terms with 3 fF of wire. Each address pin therefore has its own
+``clkinv_16`` beside it, fed by a ``buf_16``, and reads about 42 ps after
+placement. The pins are held to the constraints' 0.75 ns limit instead. The
+exception is inside the block and needs nothing from the chip.
 
 Views
 -----
@@ -12,60 +349,174 @@ Views
    :header-rows: 1
 
    * - view
-     - made by
-     - use
+     - file in the build's handoff folder
+     - kept in the repository
+     - written
    * - GDS
-     - ``make gds``
-     - layout for the chip assembly
+     - ``orf.gds``
+     - no
+     - from the final database with the kit's cell and SRAM layouts
    * - LEF abstract
-     - ``make views``
-     - placement and routing of the top level
-   * - Liberty, slow and fast
-     - ``make views``
-     - timing of the block at the top level, one corner per file
-   * - scan-inserted netlist
-     - ``make views``
-     - top-level simulation, equivalence and scan
-   * - SPEF
-     - ``make views``
-     - parasitics of the block, for flat timing
-   * - SDC
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
-     - the block's constraints with their derates, by mode
+     - ``orf.lef``
+     - ``views/orf.lef``
+     - from the final database
+   * - Liberty
+     - ``orf_slow.lib``, ``orf_typical.lib``, ``orf_fast.lib``
+     - ``views/``
+     - one corner a session, see below
+   * - netlist
+     - ``orf.v``
+     - no
+     - the final scan-inserted netlist
+   * - parasitics
+     - ``orf_slow.spef``, ``orf_typical.spef``, ``orf_fast.spef``
+     - no
+     - extracted with the kit's maximum, nominal and minimum rules
+   * - constraints
+     - ``orf_func.sdc``, ``orf_shift.sdc``
+     - sources in ``constraints/``
+     - see below
+   * - scan chains
+     - ``scan_chains.rst``
+     - no
+     - traced from the final database
 
-Each Liberty view is written in a session with only its own corner loaded,
-because a session with several corners gives the fast view the slow
-clock-to-output and hides hold misses at the top.
+The Liberty models are written at these corners, each in a session with its own
+corner alone, because a session with several corners gives the fast model the
+slow clock-to-output and hides hold misses at the chip.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``clk_cfg`` must be exactly half the frequency of ``clk_core`` with rising edges
-aligned, from the same source, since the paths between them are timed as
-single-cycle paths and have no synchroniser. The block's two trees are balanced
-to each other inside the block, with at most 3.5 ns of insertion delay at the
-slow corner, so the top level balances its own sinks to that latency.
+   * - model
+     - cells
+     - parasitics
+   * - ``orf_slow``
+     - ss, 1.60 V, 100 °C
+     - maximum RC
+   * - ``orf_typical``
+     - tt, 1.80 V, 25 °C
+     - nominal RC
+   * - ``orf_fast``
+     - ff, 1.95 V, −40 °C
+     - minimum RC
 
-Both resets are active low and are synchronised inside the block on assertion
-and on release. The clocks must run while a reset is asserted, and each reset
-must stay low for at least four cycles of its clock. The top-level reset nets
-must reach the block's pins within one ``clk_core`` period.
+The models carry no derate, no outside driver and no outside load, because the
+chip applies its own. A driving cell on the clock pin would otherwise count into
+every arc, and a load left on an output would count again on top of the load
+that the chip's timer looks up in the output tables. To reproduce the block's
+sign-off, the chip applies the block's derates, which the handed-over
+constraints list, to the models' arcs.
 
-Pins and power
---------------
+The constraints are handed over as written by the timer from
+``constraints/func.sdc`` and ``constraints/shift.sdc`` on the routed block at the
+slow corner. They keep the clocks, case analysis, derates, transition limits and
+exceptions of the sources, and each port budget names the register clock pin
+nearest the mean clock arrival at the slow corner, so they can be read without
+the sign-off helper that the sources call.
 
-The input stream enters on the west edge and the output stream leaves on the
-east edge. Both clock pins, the AXI4-Lite port, the resets and the scan ports are
-on the north edge. Signals use met1 to met4. The block's grid ends in met5
-straps that reach the west and east edges, where the SoC's grid abuts, and its
-supplies are ``VPWR`` and ``VGND``. Static drop inside the block is held to 3% of
-the supply with 5 mW assumed for each SRAM, so the top level's own share of the
-drop budget comes on top of that.
+The abstract marks ``clk_core`` and ``clk_cfg`` as clock pins and the supply pins as
+power and ground. Each signal pin carries the antenna gate and diffusion area of
+the cells on its net inside the block, summed from the kit's figures, so the
+chip's antenna check counts them. Partial metal areas inside the block are not
+given.
 
-Test
-----
+Models against the flat block
+-----------------------------
 
-With ``scan_mode`` and ``scan_en`` at 1, the eight chains shift from
-``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 are clocked by ``clk_core`` and
-chain 7 by ``clk_cfg``, and both clocks run at 20 MHz from the tester in shift.
-In functional use both scan controls must be tied to 0.
+``make check-views`` times every port at each corner twice, once on the flat
+routed block with its extracted parasitics and once through the Liberty model in
+a wrapper, with the constraints the models were written with and the 10 fF
+output load of the functional constraints on both sides, and compares setup and
+hold at the inputs, the clock-to-output delays and the insertion delays. The
+table is its result on the database of the run at 2d27c39, with the views
+written by the current flow. It fails where the two differ by more than 1% or
+0.5 ps, the tolerance that sign-off allows between a rebuilt Liberty view and
+the committed one, and on anything that it cannot read. ``make
+views-negative-tests`` runs it on a copy of the slow model whose setup arc on
+``s_axis_tdata[0]`` reads 50 ps later, where the check must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - figures
+     - compared
+     - over the tolerance
+     - largest difference (ns)
+   * - slow
+     - setup and hold at inputs
+     - 452
+     - 0
+     - 0.0000
+   * - slow
+     - clock to output
+     - 484
+     - 0
+     - 0.0020
+   * - slow
+     - insertion delay
+     - 8
+     - 0
+     - 0.0000
+   * - typical
+     - setup and hold at inputs
+     - 452
+     - 0
+     - 0.0000
+   * - typical
+     - clock to output
+     - 484
+     - 0
+     - 0.0012
+   * - typical
+     - insertion delay
+     - 8
+     - 0
+     - 0.0000
+   * - fast
+     - setup and hold at inputs
+     - 452
+     - 0
+     - 0.0000
+   * - fast
+     - clock to output
+     - 484
+     - 0
+     - 0.0011
+   * - fast
+     - insertion delay
+     - 8
+     - 0
+     - 0.0000
+
+Every figure agrees, the inputs and the insertion delays to within 0.05 ps and
+the clock-to-output delays to within 2 ps. The check first failed on the
+outputs, with the models' rising delays up to 42 ps late at the slow corner,
+because the constraints that the models were written with still held the 10 fF
+output load, which the timer added to every load of the output tables. The
+models are now written without it, and the chip applies its own load.
+
+Figures that are estimates
+--------------------------
+
+The SRAM has a typical view only, which serves every corner and is derated by
+1.14 late and 0.90 early. Every figure that passes through it is an estimate:
+the static drop (the macros' power), the arrivals at the macro clock pins in the
+insertion table (the pins' capacitance), and the block's own setup and hold on
+the SRAM read and write paths. The port arcs and the register insertion delays
+do not pass through a macro, since every input is registered at once and every
+output comes straight from a register.
+
+Rebuilding the views
+--------------------
+
+Every view is rebuilt from the final database with make. ``make final`` routes
+the block and writes the database, the GDS, the netlist and the parasitics of
+each corner. ``make handoff`` then writes the models, the abstract, the netlist
+and the constraints into the handoff folder, traces the scan chains, copies the
+abstract and the models into ``views/`` and links the GDS and the parasitics
+beside the rest. ``make check-views``, ``make clock-insertion`` and
+``make pin-table`` print the comparison and the tables of this note. The make
+targets need no variable set by hand, and a rebuild that changes a committed
+view shows in sign-off's ``rebuilt`` check until ``views/`` is committed again.

@@ -1,6 +1,7 @@
 # Clock trees, routing, the final views and the clock checks of the level orf.
 # OpenROAD reads its standard input once the script ends, so it gets none.
-.PHONY: cts route eco final gds clock-checks clock-negative-tests signoff views handoff
+.PHONY: cts route eco final gds clock-checks clock-negative-tests signoff views handoff \
+  check-views views-negative-tests pin-table clock-insertion
 
 BACKEND := flow/corners.tcl $(COMMON)
 MACRO_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -104,23 +105,67 @@ signoff: $(FINAL_DB) $(BUILD)/final/orf.gds $(BUILD)/synth/orf.v $(BUILD)/place/
 	check trunks env $(CLOCK_CHECK) $(OPENROAD) scripts/check_trunks.tcl; \
 	check negative-tests $(MAKE) --no-print-directory negative-tests CHECK_DB=$(BUILD)/place/global.odb; \
 	check clock-negative-tests $(MAKE) --no-print-directory clock-negative-tests; \
+	check views $(MAKE) --no-print-directory check-views; \
+	check views-negative-tests $(MAKE) --no-print-directory views-negative-tests; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: the command and every own check passed"
 
-# Hand-off views: a timing model per corner, each in a session of its own,
-# and the abstract and netlist with the typical one. make handoff copies the
-# abstract and the models into views/, where sign-off compares them with the
-# ones just built.
+# Hand-off views: a timing model per corner and the constraints of each mode,
+# each in a session of its own, and the abstract and netlist with the typical
+# model. make handoff copies the abstract and the models into views/, where
+# sign-off compares them with the ones just built, and links the GDS and the
+# parasitics beside the rest.
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
+HANDOFF := $(BUILD)/handoff
+FINAL_SPEF := $(foreach corner,$(VIEW_CORNERS),$(BUILD)/final/orf_$(corner).spef)
 
-$(BUILD)/handoff/inputs.sha256: $(FINAL_DB) FORCE
-	$(call stamp,$< flow/views.tcl $(BACKEND) $(FUNC_SDC),$(THREADS))
+$(HANDOFF)/inputs.sha256: $(FINAL_DB) FORCE
+	$(call stamp,$< $(FINAL_SPEF) flow/views.tcl $(BACKEND) $(FUNC_SDC) constraints/shift.sdc,$(THREADS))
 
-$(BUILD)/handoff/orf_%.lib: $(BUILD)/handoff/inputs.sha256
+$(HANDOFF)/orf_%.lib: $(HANDOFF)/inputs.sha256
 	$(call run,VIEW_CORNER=$* $(OPENROAD) flow/views.tcl < /dev/null,views_$*)
 
-views: $(foreach corner,$(VIEW_CORNERS),$(BUILD)/handoff/orf_$(corner).lib)
+$(HANDOFF)/orf.lef $(HANDOFF)/orf.v: $(HANDOFF)/orf_typical.lib ;
 
-handoff: views
+$(HANDOFF)/orf_%.sdc: $(HANDOFF)/inputs.sha256
+	$(call run,VIEW_MODE=$* $(OPENROAD) flow/views.tcl < /dev/null,views_$*)
+
+$(HANDOFF)/scan_chains.rst: $(HANDOFF)/inputs.sha256 scripts/scan_chains.tcl
+	$(call run,CHECK_DB=$(FINAL_DB) SCAN_TABLE=$@ $(OPENROAD) scripts/scan_chains.tcl < /dev/null,scan_chains)
+
+views: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/orf_$(corner).lib) $(HANDOFF)/orf.lef $(HANDOFF)/orf.v
+
+handoff: views $(foreach mode,$(VIEW_MODES),$(HANDOFF)/orf_$(mode).sdc) $(HANDOFF)/scan_chains.rst $(BUILD)/final/orf.gds
 	@mkdir -p views
-	cp $(BUILD)/handoff/orf.lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/handoff/orf_$(corner).lib) views/
+	cp $(HANDOFF)/orf.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/orf_$(corner).lib) views/
+	ln -sf ../final/orf.gds $(foreach corner,$(VIEW_CORNERS),../final/orf_$(corner).spef) $(HANDOFF)/
+	@cat $(HANDOFF)/scan_chains.rst
+
+# The models against the flat block, port by port at each corner, and the
+# case that must make that check fail
+VIEW_CHECK := CHECK_DB=$(FINAL_DB) CHECK_SPEF_DIR=$(BUILD)/final CHECK_VIEWS=$(HANDOFF)
+
+check-views: views
+	$(VIEW_CHECK) tclsh scripts/check_views.tcl
+
+views-negative-tests: views
+	@mkdir -p $(BUILD)/negative
+	@failed=0; \
+	for case in tests/cases/views_*.tcl; do \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  log=$(BUILD)/negative/$$(basename $$case).log; \
+	  if $(VIEW_CHECK) CHECK_CASE=$$case tclsh scripts/check_views.tcl > $$log 2>&1; then \
+	    echo "FAIL: $$case passed scripts/check_views.tcl"; failed=$$((failed + 1)); \
+	  elif grep -qF -- "$$expected" $$log; then echo "ok: $$case"; \
+	  else echo "FAIL: $$case failed without '$$expected'"; failed=$$((failed + 1)); fi; \
+	done; \
+	[ $$failed = 0 ]
+
+# Pins by edge and layer, and the insertion delay of each clock at each
+# corner, for the integration notes
+pin-table: $(FINAL_DB)
+	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/pin_table.tcl < /dev/null
+
+clock-insertion: views
+	$(VIEW_CHECK) tclsh scripts/clock_insertion.tcl

@@ -413,7 +413,7 @@ The constraints are handed over as written by the timer from
 slow corner. They keep the clocks, case analysis, derates, transition limits and
 exceptions of the sources, and each port budget names the register clock pin
 nearest the mean clock arrival at the slow corner, so they can be read without
-the sign-off helper that the sources call.
+the sign-off procedures that the sources call.
 
 The abstract marks ``clk_core`` and ``clk_cfg`` as clock pins and the supply pins as
 power and ground. Each signal pin carries the antenna gate and diffusion area of

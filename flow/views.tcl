@@ -18,7 +18,7 @@ proc add_header {path header} {
 
 # The block's own constraints of one mode, derates included, written at the
 # slow corner so that each port budget names the register clock pin nearest
-# the mean clock arrival there. The file then needs no helper to be read.
+# the mean clock arrival there. The file can then be read without the sign-off procedures.
 if {[info exists ::env(VIEW_MODE)]} {
   set mode $::env(VIEW_MODE)
   read_liberty $slow_lib

@@ -86,7 +86,9 @@ proc trunk_nets {} {
   return $trunks
 }
 
-# Double width and spacing on met4 and met5 for every trunk net
+# Double width and spacing on met4 and met5 for every trunk net. A net that
+# has the rule already is left alone, since the global router takes a
+# changed net as one to route again.
 proc assign_trunk_rule {} {
   set block [ord::get_db_block]
   set rule [$block findNonDefaultRule clock_trunk]
@@ -96,9 +98,30 @@ proc assign_trunk_rule {} {
   }
   set trunks [trunk_nets]
   foreach net $trunks {
-    $net setNonDefaultRule $rule
+    if {[$net getNonDefaultRule] ne $rule} {
+      $net setNonDefaultRule $rule
+    }
   }
   puts "trunk: [llength $trunks] nets at double width and spacing on met4 and met5"
+}
+
+# Trunks before global routing. The first global route kept every trunk on
+# met4 and met5, and trunks that the later incremental passes routed again
+# ended partly on met3. The cells on the trunks are therefore locked in
+# place, so that legalising around repair buffers moves none of their pins.
+proc hold_trunks {} {
+  assign_trunk_rule
+  set locked 0
+  foreach net [trunk_nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "LOCKED"} {
+        $inst setPlacementStatus LOCKED
+        incr locked
+      }
+    }
+  }
+  puts "trunk: $locked cells on the trunks locked in place"
 }
 
 proc read_corners {path} {

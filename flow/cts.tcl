@@ -9,40 +9,95 @@ check_constraints
 set_dont_use $dont_use
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-set cluster_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set macro_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
-set root_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-# Registers a leaf buffer drives, for about 0.22 ns at its clock pins at the
-# slow corner, and sinks a trunk buffer drives
-set cluster_limit 40
-set cluster_extent 300.0
-# Trunk buffers drive at most a few sinks within a span that keeps their
-# load near 0.2 pF, and a clock gate only a couple of buffers beside it,
-# since the gate is much weaker than a clkbuf_16
-set trunk_fanout 8
-set trunk_extent 1100.0
-set gate_fanout 2
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set macro_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+
+# Load that one driver may see, in pF, pins and wire together. A leaf buffer
+# stays near 0.11 ns of slew at the typical corner, which leaves room for the
+# resistance of routed leaf wire under sign-off's 150 ps. Clock gates and
+# trunk buffers stay near 0.3 ns at the slow corner.
+set leaf_load 0.090
+set gate_load 0.065
+set trunk_load 0.20
+
+# Wire capacitance in pF/um, and the length added for detours. Leaf nets
+# route on met1 to met3 among the signals. Trunks run on met4 and met5 at
+# double width, which adds about a tenth to those layers' figure.
+set leaf_wire {0.000180 1.15}
+set trunk_wire {0.000170 1.05}
+
+# Input capacitance of a master's pin, from the slow library
+set pin_caps [dict create]
+proc master_pin_cap {master pin} {
+  set key [$master getName]/$pin
+  if {![dict exists $::pin_caps $key]} {
+    dict set ::pin_caps $key [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+  }
+  return [dict get $::pin_caps $key]
+}
+
+proc pin_cap {iterm} {
+  return [master_pin_cap [[$iterm getInst] getMaster] [[$iterm getMTerm] getName]]
+}
 
 proc center {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Cuts a group across its longer side into as few parts as keep each within
-# the limit of sinks and the extent (half perimeter)
-proc bisect {points limit extent} {
-  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-  set parts [expr {max(($span > [dbu $extent]) + 1, ([llength $points] + $limit - 1) / $limit)}]
-  if {[llength $points] <= 1 || $parts == 1} {
+# Sink records: x, y, pin capacitance, iterm
+proc sink_points {iterms} {
+  return [lmap iterm $iterms {concat [center $iterm] [pin_cap $iterm] [list $iterm]}]
+}
+
+# Steiner length of a net over some points, in um: the half perimeter for a
+# few points, and 0.75 of the square root of the points times the area for
+# many, with a margin for detours
+proc wire_length {points detour} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
+  set height [um [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  return [expr {$detour * max($width + $height, 0.75 * sqrt([llength $points] * $width * $height))}]
+}
+
+proc load_of {points wire anchor} {
+  lassign $wire cap detour
+  set pins [tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 2}]]
+  if {[llength $anchor]} {
+    lappend points [concat $anchor 0.0 {}]
+  }
+  return [expr {$pins + $cap * [wire_length $points $detour]}]
+}
+
+# Cuts a group across its longer side into as many parts as its load needs,
+# until each part fits the limit. With an anchor, the driver stands there
+# rather than in the group.
+proc partition {points limit wire {anchor {}}} {
+  set parts [expr {int(ceil([load_of $points $wire $anchor] / $limit))}]
+  if {[llength $points] <= 1 || $parts <= 1} {
     return [list $points]
   }
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $points]
-  set cut [expr {round([llength $sorted] * ($parts / 2) / double($parts))}]
-  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $limit $extent] \
-    [bisect [lrange $sorted $cut end] $limit $extent]]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set cut [expr {max(1, round([llength $sorted] * ($parts / 2) / double($parts)))}]
+  return [concat [partition [lrange $sorted 0 [expr {$cut - 1}]] $limit $wire $anchor] \
+    [partition [lrange $sorted $cut end] $limit $wire $anchor]]
+}
+
+proc centroid {points} {
+  set count [expr {double([llength $points])}]
+  return [list [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / $count)}] \
+    [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / $count)}]]
+}
+
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
 }
 
 # The net takes a name of its own, because a SPEF name map that gives a net
@@ -58,137 +113,202 @@ proc add_buffer {master name input iterms x y} {
   }
   [$buffer findITerm A] connect $input
   [$buffer findITerm X] connect $net
-  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  return $net
+  place_at $buffer $x $y
+  return [$buffer findITerm A]
 }
 
-# One buffer for each group of sinks, at the group's centre, with the
-# group's sinks on its output. Returns the new buffers' inputs.
-proc add_level {prefix input iterms limit extent master} {
-  set points [lmap iterm $iterms {concat [center $iterm] [list $iterm]}]
+# One buffer for each group, at the group's centroid. Returns the inputs of
+# the new buffers.
+proc add_level {prefix input iterms limit wire} {
   set inputs {}
   set index 0
-  foreach group [bisect $points $limit $extent] {
-    set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
-    set net [add_buffer $master ${prefix}_[incr index] $input [lmap point $group {lindex $point 2}] $x $y]
-    lappend inputs [[[$net get1stITerm] getInst] findITerm A]
+  foreach group [partition [sink_points $iterms] $limit $wire] {
+    lassign [centroid $group] x y
+    lappend inputs [add_buffer $::buffer_master ${prefix}_[incr index] $input \
+      [lmap point $group {lindex $point 3}] $x $y]
   }
   return $inputs
 }
 
-# Mean position of the instances of some pins
-proc centre_of {iterms} {
-  set points [lmap iterm $iterms {center $iterm}]
-  return [list [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}] \
-    [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]]
+# Behind each clock gate, leaf buffers over clusters of its registers. The
+# gate is then copied once for each group of those buffers beyond the first,
+# and every copy stands at its group's centroid. A gate and a trunk buffer of
+# the first level both drive leaf buffers, so gated and free registers are
+# the same number of stages from the pin. Returns the clock inputs of the
+# gate and its copies.
+proc clone_gate {gate clock} {
+  set block [ord::get_db_block]
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set leaves [add_level clock_gated_[incr ::gate_index]_$clock $gated $loads $::leaf_load $::leaf_wire]
+  incr ::gated_leaves [llength $leaves]
+  set groups [partition [sink_points $leaves] $::gate_load $::leaf_wire]
+  lassign [centroid [lindex $groups 0]] x y
+  place_at $gate $x $y
+  set inputs [list [$gate findITerm CLK]]
+  set index 1
+  foreach group [lrange $groups 1 end] {
+    set name [$gate getName]_clone_[incr index]
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_output]
+    $net setSigType CLOCK
+    foreach pin {GATE SCE CLK} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    foreach point $group {
+      set iterm [lindex $point 3]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$copy findITerm GCLK] connect $net
+    lassign [centroid $group] x y
+    place_at $copy $x $y
+    lappend inputs [$copy findITerm CLK]
+  }
+  return $inputs
 }
 
 # The corridor between the macro rows, below the north row
-set corridor_top 1e9
+set core [$block getCoreArea]
+set corridor_top [$core yMax]
+set corridor_bottom [$core yMin]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[[$inst getMaster] isBlock] && [$box yMin] > [[$block getCoreArea] yMin]} {
-    set corridor_top [expr {min($corridor_top, [um [$box yMin]] - 10.0)}]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  if {[$box yMin] > [$core yMin]} {
+    set corridor_top [expr {min($corridor_top, [$box yMin] - [dbu 10.0])}]
+  } else {
+    set corridor_bottom [expr {max($corridor_bottom, [$box yMax] + [dbu 10.0])}]
   }
 }
 
-# Branch points. Clock gates hang on the trunk as they are. Every macro clock
-# pin gets a buffer beside it in its channel, so that the trunk reaches the
-# pin on met4 and met5 and only the last micrometres are pin access. Ungated
-# registers, and the registers behind each gate, are cut into clusters with a
-# leaf buffer each.
-set core [$block getCoreArea]
+# Each clock's tree, from the leaves up. Leaf buffers drive clusters of
+# registers, free or behind a clock gate, and a buffer stands beside each
+# macro clock pin. The first trunk level drives the free leaves and the macro
+# buffers, and the clock gates with their copies stand at the same depth.
+# Further trunk levels follow until the groups fit drivers at the mouth of
+# the trunk channel, which the root below the pin drives. Every level is
+# sized by its load, so the number of levels follows from the placement.
 foreach clock {clk_core clk_cfg} {
   set port_net [[$block findBTerm $clock] getNet]
   set registers {}
   set gates {}
-  set branch_points {}
+  set sinks {}
   set macros 0
-  set gate_pins {}
   foreach iterm [$port_net getITerms] {
     set master [[$iterm getInst] getMaster]
     if {[$master isBlock]} {
       set box [$iterm getBBox]
       set x [expr {[$box xMin] - [dbu [expr {$macro_halo + 2.0}]]}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set net [add_buffer $macro_master clock_macro_[incr macros]_$clock $port_net [list $iterm] $x $y]
-      lappend branch_points [[[$net get1stITerm] getInst] findITerm A]
+      lappend sinks [add_buffer $macro_master clock_macro_[incr macros]_$clock $port_net [list $iterm] $x $y]
     } elseif {[string match *dlclkp* [$master getName]]} {
       lappend gates [$iterm getInst]
     } else {
       lappend registers $iterm
     }
   }
-  set leaves [add_level clock_leaf_$clock $port_net $registers $cluster_limit $cluster_extent $cluster_master]
-  lappend branch_points {*}$leaves
-
-  # Each gate's branch: leaf buffers, then levels of a few buffers each until
-  # the gate drives at most a trunk buffer's share. Its depth counts the
-  # stages from the gate's input to the registers, the gate included.
-  set gates_by_depth [dict create]
+  set leaves [add_level clock_leaf_$clock $port_net $registers $leaf_load $leaf_wire]
+  lappend sinks {*}$leaves
+  set gate_inputs {}
+  set gate_index 0
   set gated_leaves 0
   foreach gate $gates {
-    set gated [[$gate findITerm GCLK] getNet]
-    set loads [lmap iterm [$gated getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set inputs [add_level clock_gated_[incr gate_index]_$clock $gated $loads $cluster_limit $cluster_extent \
-      $cluster_master]
-    incr gated_leaves [llength $inputs]
-    set depth 2
-    while {[llength $inputs] > $gate_fanout} {
-      set inputs [add_level clock_gated_${gate_index}_level_[expr {$depth - 1}]_$clock $gated $inputs \
-        $trunk_fanout $trunk_extent $root_master]
-      incr depth
-    }
-    lassign [centre_of $inputs] x y
-    $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
-    dict lappend gates_by_depth $depth [$gate findITerm CLK]
+    lappend gate_inputs {*}[clone_gate $gate $clock]
   }
-  puts "$clock: [llength $gates] clock gates with $gated_leaves leaf buffers, $macros macro pins,\
-    [llength $registers] ungated registers behind [llength $leaves] leaf buffers"
-  dict for {depth pins} $gates_by_depth {
-    puts "$clock: [llength $pins] clock gates whose branches are $depth stages deep"
-  }
+  puts "$clock: [llength $registers] free registers behind [llength $leaves] leaf buffers,\
+    [llength $gates] clock gates with $gated_leaves leaf buffers and\
+    [expr {[llength $gate_inputs] - [llength $gates]}] copies, $macros macro pins"
 
-  # Trunk levels, each buffer driving a few sinks of the level below. A
-  # clock gate joins the trunk where the sinks are as deep as its branch,
-  # since a gate delays its branch about as much as a buffer; gates deeper
-  # than the trunk hang on the root. The top level is split at the mouth of
-  # the trunk channel into a west and an east buffer, because one buffer
-  # driving the whole corridor on met5 misses the clock slew limit. The root
-  # buffer sits just inside the core below the pin.
-  set sinks $branch_points
-  set depth 1
+  # The first trunk level drives the free leaves and the macro buffers, and
+  # the gates join the sinks of the second
+  if {[llength $sinks]} {
+    set sinks [add_level clock_trunk_1_$clock $port_net $sinks $trunk_load $trunk_wire]
+    puts "$clock: trunk level 1 with [llength $sinks] buffers"
+  }
+  lappend sinks {*}$gate_inputs
+
+  # Trunk levels until the groups fit drivers at the mouth, where the trunk
+  # channel above the pin meets the corridor. A clock whose registers sit
+  # above the corridor has its mouth at their height. The root below the pin
+  # drives the channel and the mouth drivers, or the sinks themselves when
+  # they fit its load.
+  set pin [[$block findBTerm $clock] getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set root_y [expr {[$core yMax] - [dbu 4.0]}]
+  set sink_y [lindex [centroid [sink_points $sinks]] 1]
+  set mouth_y [expr {min($root_y, max($corridor_top, $sink_y))}]
+  set channel_load [expr {[lindex $trunk_wire 0] * [um [expr {$root_y - $mouth_y}]]}]
+  set mouth_limit [expr {int(($trunk_load - $channel_load) / [master_pin_cap $buffer_master A])}]
+  set level 1
   while {1} {
-    if {[dict exists $gates_by_depth $depth]} {
-      lappend sinks {*}[dict get $gates_by_depth $depth]
-      dict unset gates_by_depth $depth
+    set points [sink_points $sinks]
+    if {[load_of $points $trunk_wire [list $pin_x $root_y]] <= $trunk_load} {
+      set mouths $sinks
+      break
     }
-    if {[llength $sinks] <= 2 * $trunk_fanout} {
+    set groups [partition $points $trunk_load $trunk_wire [list $pin_x $mouth_y]]
+    if {[llength $groups] <= $mouth_limit} {
+      # The mouth drivers stand in a column below the mouth, each at its
+      # group's height and at least one met5 strap pitch from the next, so
+      # that the root runs down the column on met4 and every trunk leaves
+      # along the corridor in its own met5 tiles. A met5 routing tile holds
+      # one trunk at double width and spacing, and trunks that all left from
+      # the mouth overflowed there.
+      set heights [lmap group $groups {lindex [centroid $group] 1}]
+      set order [lsort -integer -indices $heights]
+      set step [dbu $met5_pitch]
+      set lowest [expr {$corridor_bottom + [dbu 5.0]}]
+      set highest [expr {max($lowest, $mouth_y - [dbu 5.0])}]
+      set driver_y [dict create]
+      set previous [expr {$lowest - $step}]
+      foreach position $order {
+        set y [expr {min($highest, max($lowest, [lindex $heights $position]))}]
+        set previous [expr {max($y, $previous + $step)}]
+        dict set driver_y $position $previous
+      }
+      set next [expr {$highest + $step}]
+      foreach position [lreverse $order] {
+        set next [expr {min([dict get $driver_y $position], $next - $step)}]
+        dict set driver_y $position $next
+      }
+      set mouths {}
+      set index 0
+      foreach position $order {
+        set group [lindex $groups $position]
+        set group_y [dict get $driver_y $position]
+        set load [load_of $group $trunk_wire [list $pin_x $group_y]]
+        set group_sinks [lmap point $group {lindex $point 3}]
+
+        # A group too far from the mouth for one buffer gets a repeater on
+        # the way, where the line from the mouth and the rest share the load.
+        # A repeater costs a whole stage, so a group a little over the load
+        # is driven from the mouth, at some 0.37 ns of slew.
+        if {$load > 1.2 * $trunk_load} {
+          lassign [centroid $group] x y
+          set line [expr {abs($x - $pin_x) + abs($y - $group_y)}]
+          set spread [dbu [wire_length [concat $group [list [list $x $y]]] [lindex $trunk_wire 1]]]
+          set fraction [expr {min(1.0, ($line + $spread) / 2.0 / max($line, 1))}]
+          set group_sinks [list [add_buffer $buffer_master clock_repeater_[expr {$index + 1}]_$clock $port_net $group_sinks \
+            [expr {round($pin_x + $fraction * ($x - $pin_x))}] [expr {round($group_y + $fraction * ($y - $group_y))}]]]
+          puts [format "%s: repeater for a group %.0f um from its driver, %.3f pF from there" $clock [um $line] $load]
+        }
+        lappend mouths [add_buffer $buffer_master clock_mouth_[incr index]_$clock $port_net $group_sinks \
+          $pin_x [expr {round($group_y)}]]
+      }
       break
     }
     set count [llength $sinks]
-    set sinks [add_level clock_trunk_${depth}_$clock $port_net $sinks $trunk_fanout $trunk_extent $root_master]
+    set sinks [add_level clock_trunk_[incr level]_$clock $port_net $sinks $trunk_load $trunk_wire]
+    puts "$clock: trunk level $level with [llength $sinks] buffers"
     if {[llength $sinks] >= $count} {
-      error "$clock: trunk level $depth does not reduce $count sinks"
-    }
-    incr depth
-    puts "$clock: trunk level [expr {$depth - 1}] with [llength $sinks] buffers"
-  }
-  set gate_pins [concat {*}[dict values $gates_by_depth]]
-  set pin [[$block findBTerm $clock] getBBox]
-  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set sides {}
-  foreach side {west east} {
-    set group [lmap iterm $sinks {expr {([lindex [center $iterm] 0] < $pin_x) == ($side eq "west") ? $iterm : [continue]}}]
-    if {[llength $group]} {
-      set net [add_buffer $root_master clock_mouth_${side}_$clock $port_net $group $pin_x [dbu $corridor_top]]
-      lappend sides [[[$net get1stITerm] getInst] findITerm A]
+      error "$clock: trunk level $level does not reduce $count sinks"
     }
   }
-  add_buffer $root_master clock_root_$clock $port_net [concat $sides $gate_pins] \
-    $pin_x [expr {[$core yMax] - [dbu 4.0]}]
+  puts "$clock: [llength $mouths] drivers below the root"
+  add_buffer $buffer_master clock_root_$clock $port_net $mouths $pin_x $root_y
 }
 detailed_placement
 check_placement
@@ -200,13 +320,13 @@ estimate_parasitics -placement
 
 # clk_cfg has the shorter tree. Small buffers between its pin and its root
 # bring its mean arrival to that of clk_core, within half a buffer delay.
-# They sit ahead of the root, so that the root still drives the long trunk.
+# They sit ahead of the root, so that the root still drives the trunk.
 set balance_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 set root [$block findInst clock_root_clk_cfg]
 set step 0.0
 set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}]
 set balance_stages 0
-while {$gap > $step / 2 && $balance_stages < 12} {
+while {$gap > $step / 2 && $balance_stages < 16} {
   incr balance_stages
   set net [[$block findBTerm clk_cfg] getNet]
   lassign [center [$root findITerm A]] x y

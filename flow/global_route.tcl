@@ -42,6 +42,7 @@ set_routing_layers -signal [join $signal_layers -] -clock met4-met5
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
+hold_trunks
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
 
 # Repair on the routed estimates

@@ -1,5 +1,6 @@
 # Slew at every pin of both clock trees, each corner and mode, on the routed database with extracted parasitics
 # CHECK_DB=build/orf/final/orf.odb CHECK_SPEF_DIR=build/orf/final [CHECK_CASE=edit.tcl] openroad -exit -no_init scripts/clock_slew.tcl
+# Without CHECK_SPEF_DIR the parasitics are the flow's estimates, from the global route where the database has one.
 set project_dir [file join [file dirname [info script]] ..]
 source $project_dir/flow/settings.tcl
 set slew_limit 0.4
@@ -21,7 +22,7 @@ if {![info exists ::env(CHECK_CORNER)]} {
       if {[catch {exec openroad -exit -no_init [info script] < /dev/null 2>@1} output]} {
         incr failed
       }
-      puts [join [lsearch -all -inline -regexp [split $output "\n"] {^(FAIL|Error|slew|  )}] "\n"]
+      puts [join [lsearch -all -inline -regexp [split $output "\n"] {^(FAIL|Error|slew|parasitics|  )}] "\n"]
     }
   }
   if {$failed > 0} {
@@ -41,9 +42,42 @@ read_liberty $macro_lib
 if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   source $::env(CHECK_CASE)
 }
-read_spef $::env(CHECK_SPEF_DIR)/orf_$corner.spef
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/$mode.sdc
+# Parasitics of one corner for the clock checks: the extracted SPEF from
+# CHECK_SPEF_DIR, or else the flow's estimates, which the checks name
+proc read_parasitics {corner} {
+  if {[info exists ::env(CHECK_SPEF_DIR)] && $::env(CHECK_SPEF_DIR) ne ""} {
+    read_spef $::env(CHECK_SPEF_DIR)/orf_$corner.spef
+    puts "parasitics: extracted, $::env(CHECK_SPEF_DIR)/orf_$corner.spef"
+    return
+  }
+
+  # Layer figures scaled as the flow scales them for its slow and fast estimates
+  set scale [dict get {slow {1.35 1.05} fast {0.76 0.88} typical {1.0 1.0}} $corner]
+  foreach {layer values} $::layer_rc {
+    set_layer_rc -layer $layer -resistance [expr {[lindex $scale 0] * [lindex $values 0]}] \
+      -capacitance [expr {[lindex $scale 1] * [lindex $values 1]}]
+  }
+  set_wire_rc -signal -layers {met2 met3}
+  set_wire_rc -clock -layers {met4 met5}
+  set routed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[llength [$net getGuides]]} {
+      set routed 1
+      break
+    }
+  }
+  if {$routed} {
+    estimate_parasitics -global_routing
+    puts "parasitics: estimated at $corner from the global route's guides"
+  } else {
+    estimate_parasitics -placement
+    puts "parasitics: estimated at $corner from placement, clock nets as met4 and met5 wire"
+  }
+}
+
+read_parasitics $corner
 
 # Every pin from the clock ports down to the register and macro clock pins,
 # through buffers, inverters, gates and muxes

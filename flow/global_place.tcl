@@ -71,14 +71,41 @@ proc free_site {x y width} {
   return [lrange $best 1 end]
 }
 
+# Free site just outside a macro, facing one of its pins
+proc site_at_pin {macro iterm inst} {
+  set outline [$macro getBBox]
+  set pin [$iterm getBBox]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set gap [dbu [expr {$::macro_halo + 0.5}]]
+  set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]
+  if {[$pin xMin] == [$outline xMin]} {
+    set x [expr {[$outline xMin] - $gap - $width}]
+  } elseif {[$pin yMin] == [$outline yMin]} {
+    set y [expr {[$outline yMin] - $gap - $height}]
+  } else {
+    set y [expr {[$outline yMax] + $gap}]
+  }
+  return [free_site $x $y $width]
+}
+
+proc place_firm {inst site} {
+  lassign $site x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
 # Each address inverter is fixed on the free site nearest its macro pin, and
 # no repair buffer goes between it and the pin
-set address_drivers {}
-foreach macro [$block getInsts] {
-  if {![[$macro getMaster] isBlock]} {
-    continue
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
   }
-  set outline [$macro getBBox]
+}
+foreach macro $macros {
   foreach iterm [$macro getITerms] {
     if {![string match addr0* [[$iterm getMTerm] getName]]} {
       continue
@@ -88,27 +115,12 @@ foreach macro [$block getInsts] {
         continue
       }
       set inverter [$driver getInst]
-      set pin [$iterm getBBox]
-      set width [[$inverter getMaster] getWidth]
-      set height [[$inverter getMaster] getHeight]
-      set gap [dbu [expr {$macro_halo + 0.5}]]
-      set x [expr {([$pin xMin] + [$pin xMax] - $width) / 2}]
-      set y [expr {([$pin yMin] + [$pin yMax] - $height) / 2}]
-      if {[$pin xMin] == [$outline xMin]} {
-        set x [expr {[$outline xMin] - $gap - $width}]
-      } elseif {[$pin yMin] == [$outline yMin]} {
-        set y [expr {[$outline yMin] - $gap - $height}]
-      } else {
-        set y [expr {[$outline yMax] + $gap}]
-      }
-      lassign [free_site $x $y $width] site_x site_y orient
-      $inverter setOrient $orient
-      $inverter setLocation $site_x $site_y
-      $inverter setPlacementStatus FIRM
+      place_firm $inverter [site_at_pin $macro $iterm $inverter]
       [$iterm getNet] setDoNotTouch 1
 
       # Its buffer goes beside it, and the address register beside the
       # buffer at full strength, for a sharp edge at the inverter's input
+      lassign [$inverter getLocation] site_x site_y
       set sharp [[$inverter findITerm A] getNet]
       $sharp setDoNotTouch 1
       foreach source [$sharp getITerms] {
@@ -116,27 +128,38 @@ foreach macro [$block getInsts] {
           continue
         }
         set buffer [$source getInst]
-        set width [[$buffer getMaster] getWidth]
-        lassign [free_site $site_x $site_y $width] buffer_x buffer_y orient
-        $buffer setOrient $orient
-        $buffer setLocation $buffer_x $buffer_y
-        $buffer setPlacementStatus FIRM
+        place_firm $buffer [free_site $site_x $site_y [[$buffer getMaster] getWidth]]
+        lassign [$buffer getLocation] buffer_x buffer_y
         foreach register_pin [[[$buffer findITerm A] getNet] getITerms] {
           set register [$register_pin getInst]
           if {![$register_pin isOutputSignal] || [$register findITerm SCD] eq "NULL"} {
             continue
           }
           $register swapMaster [[ord::get_db] findMaster [regsub {_\d+$} [[$register getMaster] getName] _4]]
-          set width [[$register getMaster] getWidth]
-          lassign [free_site $buffer_x $buffer_y $width] register_x register_y orient
-          $register setOrient $orient
-          $register setLocation $register_x $register_y
-          $register setPlacementStatus FIRM
+          place_firm $register [free_site $buffer_x $buffer_y [[$register getMaster] getWidth]]
         }
       }
     }
   }
 }
+
+# The read data pins may drive only 27.6 fF, so the gate that captures each
+# bit is fixed at its pin. Left to the placer, one stood 70 um away.
+set capture_gates 0
+foreach macro $macros {
+  foreach iterm [$macro getITerms] {
+    if {![string match dout0* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+        place_firm [$sink getInst] [site_at_pin $macro $iterm [$sink getInst]]
+        incr capture_gates
+      }
+    }
+  }
+}
+puts "read data: $capture_gates capture gates at the macro pins"
 
 # One timing-driven repair, at half overflow, since each costs minutes here
 check_constraints

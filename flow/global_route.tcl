@@ -45,12 +45,15 @@ set_global_routing_layer_adjustment met3 0.1
 hold_trunks
 global_route -congestion_iterations 50 -congestion_report_file $out/congestion.rpt -verbose
 
-# Repair on the routed estimates
+# Repair on the routed estimates. Slew, load and setup keep a margin, since
+# the nets that the incremental router takes again come back somewhat longer.
+set slew_margin_pct 20
+set setup_margin_ns 0.1
 estimate_parasitics -global_routing
 report_corners $out/global_route_before_repair.rpt
 global_route -start_incremental
-repair_design -max_utilization $utilization_max_pct
-repair_timing -setup -max_utilization $utilization_max_pct
+repair_design -max_utilization $utilization_max_pct -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
+repair_timing -setup -setup_margin $setup_margin_ns -max_utilization $utilization_max_pct
 repair_hold
 detailed_placement
 check_placement
@@ -58,6 +61,21 @@ assign_trunk_rule
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 
 # Antennas, macro pins included
+repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+
+# The incremental router takes every net with a moved or resized cell again,
+# and antenna repair adds diodes and jumpers, so some nets come back longer
+# than repair saw them. A second round repairs them on fresh estimates.
+estimate_parasitics -global_routing
+report_corners $out/global_route_after_antennas.rpt
+global_route -start_incremental
+repair_design -max_utilization $utilization_max_pct -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
+repair_timing -setup -setup_margin $setup_margin_ns -max_utilization $utilization_max_pct
+repair_hold
+detailed_placement
+check_placement
+assign_trunk_rule
+global_route -end_incremental -congestion_report_file $out/congestion_final.rpt
 repair_antennas $diode_cell -iterations 5 -ratio_margin 30
 check_antennas -report_file $out/antenna.rpt
 global_connect

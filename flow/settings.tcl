@@ -80,8 +80,10 @@ set met4_offset 13.57
 set met5_pitch 27.2
 set met5_offset 13.6
 
-# Placement
-set place_density 0.55
+# Placement. The logic covers about a fifth of the free core, and a lower
+# density spreads it along the corridor. At 0.55 the window array's lane
+# multiplexers packed into one spot that global routing could not clear.
+set place_density 0.35
 set scan_chains 8
 set scan_chain_cfg 7
 

@@ -489,8 +489,8 @@ adders, the squarers are split over two stages, and the support accumulator is
 one stage by design. No multicycle path is used.
 
 Transitions are held to 0.75 ns on data nets and 0.4 ns on clock nets at every
-corner, and register clock pins to 150 ps at the typical corner, so leaf clock
-nets are built to about 0.22 ns at the slow corner. Insertion delay is at most
+corner, and register clock pins to 150 ps at the typical corner, which sets
+the leaf budget given under Floorplan. Insertion delay is at most
 3.5 ns on either clock at the slow corner.
 
 Port budgets
@@ -532,8 +532,8 @@ Floorplan
 Utilization is the area of all instances, standard cells and macros, over the
 core area. Each macro is 683.1 by 416.54 µm (0.2845 mm²), so the six take
 1.707 mm². With about 0.37 mm² of cells, 46% gives a core of about 4.5 mm², or
-2,516 by 1,797 µm at 1.4:1. The flow recomputes the outline from the synthesized
-area until RTL freeze fixes it.
+2,516 by 1,797 µm at 1.4:1. The outline was fixed at RTL freeze from the
+synthesized area: die 2,594.4 by 1,863.2 µm, core 2,564.04 by 1,825.12 µm.
 
 The macros form two rows of three, flush with the north and south core edges.
 Pair k is the k-th column from the west. Angle macros are in the north row in R0
@@ -544,7 +544,7 @@ face, 40 to 184 µm from the bottom, so every macro has a channel of at least
 60 µm on its west side, pair 0 included. The channel between pairs 1 and 2 is
 100 µm wide and carries the clock trunk. The macro rows then run from about
 x = 60 to 2,270 µm, which leaves an east strip of about 246 µm, and the corridor
-is 1,797 − 2 × 416.54 = 964 µm tall.
+is 1,797 − 2 × 416.54 = 964 µm tall (992 µm in the frozen core).
 
 The corridor holds the logic in data-flow order from west to east: the input
 stage and column writer at the west end, the read data registers along the
@@ -553,6 +553,12 @@ the register array east of the middle with the lanes around it, and the support
 counter, output stage and counters at the east end. The register file sits in
 the north-east corner below its pins. The channels get soft placement blockages
 except where the address inverters and request registers sit at the pins.
+
+Global placement aims at a local density of 0.35. The cells cover about a fifth
+of the free core, and at 0.55 the register array's lane multiplexers packed into
+one spot that global routing could not clear, so nets there took detours of up
+to 0.27 pF. The gate that captures each SRAM read-data bit is placed at its pin
+before global placement, because the pin may drive only 27.6 fF.
 
 The input stream enters on the west edge and the output stream leaves on the
 east edge. Both clock pins are on the north edge above the channel between
@@ -569,3 +575,22 @@ Clock trunks run from the clock pins down the 100 µm channel on met4 and along
 the corridor on met5 to the branch points (clock-gate inputs, macro clock pins in
 their channels, and the roots of ungated leaf clusters), at double width and
 double spacing. Below the branch points the leaf trees use normal rules.
+
+The flow builds each tree from the placed registers, level by level, and sizes
+every driver to a load budget that includes its estimated wire: a leaf
+``clkbuf_16`` drives at most 0.090 pF, a clock gate 0.065 pF and a trunk buffer
+0.20 pF, which keeps clock transitions near 0.35 ns at the slow corner before
+routing. Leaf buffers drive clusters of free registers. Each clock gate is
+copied once for each group of its leaf buffers and placed at the group's
+centre, at the depth of the first trunk level, so gated and free registers are
+the same number of stages from the pin. Each SRAM clock pin has a ``clkbuf_8``
+beside it in its channel. Trunk levels follow until the groups fit the drivers
+that the root can feed. Those drivers stand in a column below the channel
+mouth, each at its group's height and at least one met5 strap pitch from the
+next, so the root runs down the column on met4 and every trunk leaves along the
+corridor in met5 routing tiles of its own. A met5 tile holds one trunk at double
+width and spacing, and trunks that all left from the mouth overflowed global
+routing there. ``clk_cfg``, with 81 registers, has a short tree, and ``clkbuf_2``
+delay cells ahead of its root bring its mean arrival to that of ``clk_core``.
+The cells on the trunks are locked before global routing, so repair around them
+moves none of their pins.

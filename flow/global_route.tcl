@@ -49,13 +49,18 @@ global_route -congestion_iterations 50 -congestion_report_file $out/congestion.r
 # the nets that the incremental router takes again come back somewhat longer.
 set slew_margin_pct 20
 set setup_margin_ns 0.1
+
+# A wire buffer that repair drops over a macro can lie more than the
+# legaliser's default reach (500 sites, 100 rows) from a free site, since the
+# trunk cells are locked (DPL-0036 on a spread placement)
+set legalise_displacement {2000 400}
 estimate_parasitics -global_routing
 report_corners $out/global_route_before_repair.rpt
 global_route -start_incremental
 repair_design -max_utilization $utilization_max_pct -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ns -max_utilization $utilization_max_pct
 repair_hold
-detailed_placement
+detailed_placement -max_displacement $legalise_displacement
 check_placement
 assign_trunk_rule
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
@@ -72,7 +77,7 @@ global_route -start_incremental
 repair_design -max_utilization $utilization_max_pct -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ns -max_utilization $utilization_max_pct
 repair_hold
-detailed_placement
+detailed_placement -max_displacement $legalise_displacement
 check_placement
 assign_trunk_rule
 global_route -end_incremental -congestion_report_file $out/congestion_final.rpt

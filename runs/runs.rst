@@ -80,3 +80,33 @@ clean checkout.
      - 0 router markers, 0 DRC, 69 antenna nets
      - 69,721 cells, 50.4%
      - first full pass
+   * - placement spread, repair at global route
+     - 452fda0 (worktree)
+     - global route
+     - -0.013
+     - not read
+     - +0.050 (ff)
+     - 0 after 19 extra iterations
+     - not run
+     - 50.8%
+     - placement spread and repair at global route
+   * - clock trees sized by load, tree stage
+     - 2ffdef3 (variants)
+     - clock tree, global route
+     - +0.071 to +0.241 (tree stage)
+     - not read
+     - +0.040 to +0.047 (ff)
+     - 1,830 to 1,932 with the mouth at the channel, 0 with the column on the spread placement
+     - not run
+     - not read
+     - clock trees sized by load
+   * - repair stage, incremental route
+     - 2d27c39 routed database
+     - repair, detailed route
+     - no miss (repair's estimate)
+     - 0
+     - +0.050 (ff)
+     - 4,093 (incremental, allowed)
+     - 926 markers, stopped
+     - 3,592 nets routed again
+     - repair stage on the routed layout

@@ -1,0 +1,132 @@
+Clock trees sized by load
+=========================
+
+After routing, the first full pass had 3.840 ns of ``clk_core`` insertion at the
+slow corner (limit 3.5 ns), 0.981 ns of slew on a clock net (limit 0.4 ns), 210 ps
+at typical register clock pins (limit 150 ps) and 96 trunk wires on met1 to met3.
+Its tree had six ``clkbuf_16`` stages of 0.45 to 0.65 ns, gates sat between
+buffers that lay far apart, and the leaf clusters had been sized on placement
+estimates.
+
+Structure
+---------
+
+``flow/cts.tcl`` was rewritten so that every driver is sized to a load budget
+that includes its estimated wire: 0.090 pF for a leaf buffer, 0.065 pF for a clock
+gate and 0.20 pF for a trunk buffer. The wire estimate was set from the routed
+leaf nets of the first pass. Each clock gate is copied once for each group of its
+leaf buffers and placed at the group's centre, at the depth of the first trunk
+level. Each SRAM clock pin gets a ``clkbuf_8`` beside it. Trunk levels follow by
+load until the groups fit the drivers that the root can feed, and far groups get
+a repeater. ``clk_cfg`` gets ``clkbuf_2`` delay cells ahead of its root until its
+mean arrival matches that of ``clk_core``. The cells on the trunks are locked
+before global routing (``hold_trunks``): on the old tree the first global route
+kept every trunk on met4 and met5, and the 58 met3 trunk wires of the routed
+layout came from the later incremental passes.
+
+The clock checks now run before extraction on estimates (placement, or the
+global route's guides when the database has them) and say which, and the trunk
+check judges guides with ``CHECK_GUIDES=1``. A new negative case plants a met3
+guide on the ``clk_core`` pin net.
+
+Runs at the tree stage
+----------------------
+
+On the placement of the first full pass, 4 threads, placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - clk_core insertion / mean / skew (ns)
+     - worst clock slew, slow (ns)
+     - setup / fast hold (ns)
+   * - first full pass tree
+     - (reference)
+     - 3.430 / 2.956 / 0.954
+     - 0.561
+     - +0.094 / +0.043
+   * - 2
+     - new structure
+     - 2.798 / 2.473 / 0.680
+     - 0.515, one driver 2,060 µm from a sink
+     - +0.213 / +0.040
+   * - 3
+     - repeater for any group over budget
+     - 3.023 / 2.521 / 0.905
+     - 0.356
+     - +0.213 / +0.040
+   * - 4
+     - repeater only above 1.2 times the budget
+     - 2.861 / 2.496 / 0.760
+     - 0.356
+     - +0.082 / +0.047
+   * - 5
+     - mouth drivers stacked up the channel
+     - 2.847 / 2.525 / 0.681
+     - 0.356
+     - +0.071 / +0.045
+   * - 6
+     - stacked by their groups' heights, a met5 strap pitch apart
+     - 2.846 / 2.534 / 0.717
+     - 0.365 (0.166 fast, 0.234 typical)
+     - +0.241 / +0.045
+
+Run 6 put typical register clock pins at 124 ps (192 ps for the first pass tree)
+and ``clk_cfg`` 0.068 ns before ``clk_core`` on the mean.
+
+Global route
+------------
+
+With every trunk at double width and spacing on met4 and met5, run 2's tree did
+not route: ``[ERROR GRT-0116] Global routing finished with congestion`` after
+704 s and two rounds of 50 extra iterations, overflow 1,830 (met5 610), and the
+router dropped the rule from four trunk nets (GRT-0273, a warning only, while the
+database keeps the rule). With the rule removed it converged in 20 extra
+iterations but left 116 trunk guides on met3 beyond pin access. Read on the
+guides of run 6 with congestion allowed, 89 met5 tiles carried two trunks, all
+pairs of the 15 drivers' nets at the channel mouth (x 1,250 to 1,530 µm,
+y 1,290 to 1,410 µm). A met5 routing tile (6.9 µm, two 3.4 µm tracks) holds one
+trunk at 3.2 µm width and double spacing, and none where a strap runs.
+
+So the drivers below the root moved out of the channel into a column in the
+corridor, each at its group's height and at least one met5 strap pitch from the
+next. The root runs down the column on met4 and each trunk leaves along the
+corridor in tiles of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement
+     - trunk levels below the drivers
+     - mean arrival, slow (ns)
+     - global route
+   * - column, old placement
+     - first full pass
+     - 2, 15 drivers
+     - 2.412 (clk_cfg 2.460)
+     - 50 extra iterations, overflow 1,887 (met1 514, met3 699, met5 634), GRT-0116
+   * - column, spread placement
+     - density 0.35
+     - 3, 7 drivers
+     - 2.665 (clk_cfg 2.640)
+     - 19 extra iterations, no overflow, every trunk with its rule
+
+On the spread placement the tree needs a third trunk level, so ``clk_core`` reads
+3.157 ns at the slow corner on placement estimates (mean 2.891, skew 0.691) and
+``clk_cfg`` 2.900 ns, 0.058 ns before ``clk_core`` on the mean
+(``scripts/clock_report.tcl`` on the tree stage's database). Each of the seven
+column drivers then feeds a single third-level buffer, because the partition
+anchored at the column leaves every far group alone. That stage buys nothing and
+is the first thing to remove.
+
+What was not tried
+------------------
+
+A planned fishbone trunk (a met4 spine down the channel and one met5 rib for
+each strap-free row, pre-routed or set by guides), inverter pairs in place of
+``clkbuf_16`` stages on the trunk, and balancing to measured arrivals below the
+column were not built. Skew of about 0.7 ns remains from gates that run faster
+than first-level buffers and lightly loaded groups.

@@ -130,3 +130,13 @@ each strap-free row, pre-routed or set by guides), inverter pairs in place of
 ``clkbuf_16`` stages on the trunk, and balancing to measured arrivals below the
 column were not built. Skew of about 0.7 ns remains from gates that run faster
 than first-level buffers and lightly loaded groups.
+
+One variant was tried on the spread placement at the tree stage: a lone
+third-level buffer that could drive its group from the column moved there in
+place of a driver in front of it. Four of the seven groups qualified, and the
+mean arrival fell from 2.891 to 2.712 ns, but the latest register
+(``u_radius/out_radius_sq[16]``, behind a group that could not move) stayed at
+3.146 ns and the skew grew from 0.691 to 0.873 ns, so it was not kept. On the
+latest path of the committed tree the stages read, at the slow corner: root
+0.500 ns (0.226 pF), column driver 0.417 ns (0.031 pF), third level 0.465 ns,
+second level 0.595 ns, first level 0.593 ns, leaf 0.434 ns.

@@ -178,9 +178,15 @@ negative-tests: $(BUILD)/place/global.odb $(BUILD)/place/stitched.odb
 # CI: synthesis, floorplan and global placement, each stage failing on its own checks
 ci-flow: $(BUILD)/place/global.odb
 
+# The bench, mutants and coverage run beside synthesis and placement, which
+# share no files with them
 ci:
-	signoff run signoff/orf.toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage --out build/signoff-ci/function
-	$(MAKE) ci-flow
+	@mkdir -p build/signoff-ci
+	@signoff run signoff/orf.toml -j $(NUM_THREADS) --only lock,design,bench,mutants,coverage \
+	  --out build/signoff-ci/function > build/signoff-ci/function.log 2>&1 & function=$$!; \
+	$(MAKE) ci-flow; flow=$$?; \
+	wait $$function; status=$$?; cat build/signoff-ci/function.log; \
+	[ $$flow = 0 ] && [ $$status = 0 ]
 	signoff run signoff/orf.toml -j $(NUM_THREADS) --early $(BUILD)/place/global.odb --out build/signoff-ci/early
 	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/place/global.odb
 	tclsh scripts/check_aging_derate.tcl $(FUNC_SDC) constraints/shift.sdc

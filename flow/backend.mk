@@ -88,11 +88,13 @@ clock-negative-tests: $(FINAL_DB)
 # Sign-off: the command on the final layout, then the project's own checks.
 # Every check runs whatever the others give, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/orf
+# --record renews runs/signoff.csv from the run, once the figures settle
+SIGNOFF_ARGS ?=
 
 signoff: $(FINAL_DB) $(BUILD)/final/orf.gds $(BUILD)/synth/orf.v $(BUILD)/place/global.odb $(BUILD)/place/stitched.odb views
 	@failed=""; \
 	check() { name=$$1; shift; echo "== $$name"; "$$@" || failed="$$failed $$name"; }; \
-	check sign-off signoff run signoff/orf.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT); \
+	check sign-off signoff run signoff/orf.toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT); \
 	check floorplan env CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_floorplan.tcl; \
 	check unit-cells $(MAKE) --no-print-directory unit-cells; \
 	check aging-derate tclsh scripts/check_aging_derate.tcl $(FUNC_SDC) constraints/shift.sdc; \

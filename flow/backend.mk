@@ -33,24 +33,27 @@ $(BUILD)/route/detailed.sha256: $(BUILD)/route/global.odb FORCE
 $(BUILD)/route/detailed.odb: $(BUILD)/route/detailed.sha256
 	$(call run,$(OPENROAD) flow/detailed_route.tcl < /dev/null,detailed_route)
 
-# Parasitics of the routed layout, then repair of what it still misses, and
-# antennas. The final stage does not take this one yet: the detailed route
-# after repair starts with some 54,000 violations, as if routing afresh, and
-# runs over an hour at this size.
+# Parasitics of the routed layout, repair of what it still misses, antennas,
+# and the parasitics and timing of the repaired layout
+SHIFT_SDC ?= constraints/shift.sdc
+
 $(BUILD)/eco/extract.sha256: $(BUILD)/route/detailed.odb FORCE
-	$(call stamp,$< flow/extract.tcl $(BACKEND),$(THREADS))
+	$(call stamp,$< flow/extract.tcl $(BACKEND) $(FUNC_SDC),$(THREADS))
 
 $(BUILD)/eco/routed_slow.spef: $(BUILD)/eco/extract.sha256
-	$(call run,$(OPENROAD) flow/extract.tcl < /dev/null,extract)
+	$(call run,EXTRACT_STAGE=routed $(OPENROAD) flow/extract.tcl < /dev/null,extract)
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/eco/routed_slow.spef FORCE
-	$(call stamp,$(BUILD)/route/detailed.odb $< $(BUILD)/eco/routed_fast.spef flow/eco.tcl $(BACKEND) $(FUNC_SDC),$(THREADS))
+	$(call stamp,$(BUILD)/route/detailed.odb $< $(BUILD)/eco/routed_fast.spef flow/eco.tcl $(BACKEND) $(FUNC_SDC) $(SHIFT_SDC),$(THREADS))
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha256
-	$(call run,$(OPENROAD) flow/eco.tcl < /dev/null,eco)
+	$(call run,SHIFT_SDC_FILE=$(SHIFT_SDC) $(OPENROAD) flow/eco.tcl < /dev/null,eco)
+
+$(BUILD)/eco/eco.rpt: $(BUILD)/eco/eco.odb
+	$(call run,EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl < /dev/null,extract_eco)
 
 # Fill, views, parasitics and the GDS
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/detailed.odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(BACKEND) $(FUNC_SDC),$(THREADS))
 
 $(BUILD)/final/orf.odb $(BUILD)/final/orf.gds &: $(BUILD)/final/inputs.sha256
@@ -58,7 +61,7 @@ $(BUILD)/final/orf.odb $(BUILD)/final/orf.gds &: $(BUILD)/final/inputs.sha256
 
 cts: $(BUILD)/cts/cts.odb
 route: $(BUILD)/route/detailed.odb
-eco: $(BUILD)/eco/eco.odb
+eco: $(BUILD)/eco/eco.odb $(BUILD)/eco/eco.rpt
 final: $(FINAL_DB)
 gds: $(BUILD)/final/orf.gds
 

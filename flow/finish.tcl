@@ -2,8 +2,23 @@
 source [file dirname [info script]]/corners.tcl
 set out $build/final
 file mkdir $out
-read_corners $build/route/detailed.odb
+read_corners $build/eco/eco.odb
 set block [ord::get_db_block]
+
+# The GDS takes its layer map and DEF reader from the ORFS install, which is
+# looked for before any work is done
+if {[info exists ::env(FLOW_HOME)] && $::env(FLOW_HOME) ne ""} {
+  set flow_home $::env(FLOW_HOME)
+} else {
+  set flow_home /opt/orfs/flow
+}
+set platform_technology $flow_home/platforms/sky130hd/sky130hd.lyt
+set def_reader $flow_home/util/def2stream.py
+foreach path [list $platform_technology $def_reader] {
+  if {![file readable $path]} {
+    error "finish: $path not found; set FLOW_HOME to the flow folder of an ORFS install"
+  }
+}
 
 # Fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
@@ -35,8 +50,7 @@ report_corners $out/final.rpt
 # GDS. KLayout looks for a technology's LEF files beside the DEF, so its
 # run-time copy names them by full path, or the vias go missing with only a
 # warning.
-set platform $::env(FLOW_HOME)/platforms/sky130hd
-set technology [open $platform/sky130hd.lyt]
+set technology [open $platform_technology]
 set text [read $technology]
 close $technology
 set lef_files ""
@@ -51,4 +65,4 @@ set cell_gds $kit_dir/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 set macro_gds $kit_dir/sky130_sram_macros/gds/$macro_cell.gds
 exec klayout -zz -rd design_name=$top -rd in_def=$out/orf.def -rd "in_files=$cell_gds $macro_gds" \
   -rd seal_file= -rd out_file=$out/orf.gds -rd tech_file=$out/orf.lyt -rd layer_map= \
-  -rm $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+  -rm $def_reader >@ stdout 2>@ stderr

@@ -12,6 +12,10 @@ foreach corner {slow fast} {
   read_spef -corner $corner $out/routed_$corner.spef
 }
 
+# Detailed routing iterations of a pass. Markers between a rerouted net and
+# a kept one took 5 to 10 minutes an iteration without clearing.
+set drt_iterations 12
+
 proc elapsed {start} {
   return "[expr {[clock seconds] - $start}] s"
 }
@@ -92,15 +96,21 @@ proc changed_nets {before} {
 # iteration. The router's own check finds them, and these nets are routed
 # again with the others.
 proc clear_conflicts {report} {
-  set block [ord::get_db_block]
   drt::check_drc -output_file $report
+  return [clear_marker_nets $report 2]
+}
+
+# The wires of every net named in a marker with at least the given number of
+# sources go, so that the next route takes those nets again
+proc clear_marker_nets {report least} {
+  set block [ord::get_db_block]
   set file [open $report]
   set text [read $file]
   close $file
   set nets [dict create]
   foreach {- sources} [regexp -all -inline -line {srcs: (.*)$} $text] {
     set names [split [string trim $sources] " "]
-    if {[llength $names] < 2} {
+    if {[llength $names] < $least} {
       continue
     }
     foreach source $names {
@@ -140,6 +150,33 @@ proc route_touched {before round} {
   set_routing_layers -signal met1-met5 -clock met4-met5
   set conflicts [clear_conflicts $out/conflicts_$round.rpt]
   puts "eco: round $round, routing of $destroyed changed nets and $conflicts nets in conflict removed in [elapsed $start]"
+  route_unwired $round 1
+
+  # A few markers can stay in one spot for many iterations, between a
+  # rerouted net and a kept one that the router does not move. The router
+  # stops after a bounded number of iterations, and every net named in a
+  # marker left then is routed again, kept ones included.
+  for {set pass 2} {$pass <= 4 && [marker_count $out/drc.rpt] > 0} {incr pass} {
+    set cleared [clear_marker_nets $out/drc.rpt 1]
+    puts "eco: round $round, pass $pass, [marker_count $out/drc.rpt] markers, routing of $cleared nets removed"
+    route_unwired $round $pass
+  }
+}
+
+proc marker_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $count
+}
+
+# Global and detailed routing of the nets without wires
+proc route_unwired {round pass} {
+  global out signal_layers drt_iterations
+  set block [ord::get_db_block]
 
   # Global routing of the nets without wires. The router takes the wires of
   # the others as blockages and ignores layer adjustments then, and it stops
@@ -175,8 +212,10 @@ proc route_touched {before round} {
 
   set start [clock seconds]
   set_routing_layers -signal met1-met5 -clock met4-met5
-  detailed_route -output_drc $out/drc.rpt -verbose 1
-  puts "eco: round $round, detailed route of $rerouted nets in [elapsed $start]"
+  file delete -force $out/drc.rpt
+  detailed_route -output_drc $out/drc.rpt -verbose 1 -droute_end_iter $drt_iterations
+  puts "eco: round $round, pass $pass, detailed route of $rerouted nets in [elapsed $start],\
+    [marker_count $out/drc.rpt] markers"
 }
 
 proc worst_hold {} {

@@ -104,12 +104,9 @@ proc clear_conflicts {report} {
 # sources go, so that the next route takes those nets again
 proc clear_marker_nets {report least} {
   set block [ord::get_db_block]
-  set file [open $report]
-  set text [read $file]
-  close $file
   set nets [dict create]
-  foreach {- sources} [regexp -all -inline -line {srcs: (.*)$} $text] {
-    set names [split [string trim $sources] " "]
+  foreach marker [new_markers $report] {
+    set names [lindex $marker 3]
     if {[llength $names] < $least} {
       continue
     }
@@ -129,48 +126,42 @@ proc clear_marker_nets {report least} {
   return [dict size $nets]
 }
 
-# Routing again of the changed nets. The detailed router reroutes every net
-# that has a guide and keeps the wires of the others, so the guides of the
-# nets that keep their wires are removed after global routing. With every
-# guide in place it routes the whole block afresh (54,000 violations after its
-# first pass, an hour at this size).
-proc route_touched {before round} {
-  global out signal_layers
-  set block [ord::get_db_block]
-  set start [clock seconds]
+# Markers of a router report as {type layer box sources}
+proc read_markers {report} {
+  set markers {}
+  if {![file exists $report]} {
+    return $markers
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  foreach block [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+    set type [string trim [lindex [split $block \n] 0]]
+    set sources {}
+    regexp -line {srcs: (.*)$} $block -> sources
+    if {![regexp -line {bbox = (.*) on Layer (\S+)} $block -> box layer]} {
+      error "eco: unreadable marker in $report: $block"
+    }
+    lappend markers [list $type $layer $box [split [string trim $sources] " "]]
+  }
+  return $markers
+}
 
-  set destroyed 0
-  foreach name [changed_nets $before] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+# Markers that the router's own check already finds on the routed database
+# before any repair, which the routing stage reported clean, are not the
+# repair's. Every other marker is.
+proc new_markers {report} {
+  set found {}
+  foreach marker [read_markers $report] {
+    if {![dict exists $::baseline_markers [lrange $marker 0 2]]} {
+      lappend found $marker
     }
   }
-  set_routing_layers -signal met1-met5 -clock met4-met5
-  set conflicts [clear_conflicts $out/conflicts_$round.rpt]
-  puts "eco: round $round, routing of $destroyed changed nets and $conflicts nets in conflict removed in [elapsed $start]"
-  route_unwired $round 1
-
-  # A few markers can stay in one spot for many iterations, between a
-  # rerouted net and a kept one that the router does not move. The router
-  # stops after a bounded number of iterations, and every net named in a
-  # marker left then is routed again, kept ones included.
-  for {set pass 2} {$pass <= 4 && [marker_count $out/drc.rpt] > 0} {incr pass} {
-    set cleared [clear_marker_nets $out/drc.rpt 1]
-    puts "eco: round $round, pass $pass, [marker_count $out/drc.rpt] markers, routing of $cleared nets removed"
-    route_unwired $round $pass
-  }
+  return $found
 }
 
 proc marker_count {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set file [open $report]
-  set count [regexp -all -line {^\s*violation type} [read $file]]
-  close $file
-  return $count
+  return [llength [new_markers $report]]
 }
 
 # Global and detailed routing of the nets without wires
@@ -214,6 +205,7 @@ proc route_unwired {round pass} {
   set_routing_layers -signal met1-met5 -clock met4-met5
   file delete -force $out/drc.rpt
   detailed_route -output_drc $out/drc.rpt -verbose 1 -droute_end_iter $drt_iterations
+  file copy -force $out/drc.rpt $out/drc_${round}_$pass.rpt
   puts "eco: round $round, pass $pass, detailed route of $rerouted nets in [elapsed $start],\
     [marker_count $out/drc.rpt] markers"
 }
@@ -249,6 +241,15 @@ proc pad_hold {margin} {
     }
   }
 }
+
+# The router's own check of the routed database before any change
+set_routing_layers -signal met1-met5 -clock met4-met5
+drt::check_drc -output_file $out/baseline.rpt
+set baseline_markers [dict create]
+foreach marker [read_markers $out/baseline.rpt] {
+  dict set baseline_markers [lrange $marker 0 2] 1
+}
+puts "eco: [dict size $baseline_markers] markers of the router's check on the routed database"
 
 set before [snapshot]
 set start [clock seconds]
@@ -297,13 +298,9 @@ if {$antenna_nets > 0} {
 }
 check_supplies
 
-set violations 0
-if {[file exists $out/drc.rpt]} {
-  set report [open $out/drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $report]]
-  close $report
-}
-puts "eco: $violations routing violations"
+set violations [marker_count $out/drc.rpt]
+set kept [expr {[llength [read_markers $out/drc.rpt]] - $violations}]
+puts "eco: $violations routing violations, and $kept of the routed database's own markers"
 write_db $out/eco.odb
 if {$violations > 0} {
   error "eco: detailed route left $violations violations, listed in $out/drc.rpt"

@@ -160,6 +160,40 @@ proc new_markers {report} {
   return $found
 }
 
+# Routing again of the changed nets. The detailed router reroutes every net
+# that has a guide and keeps the wires of the others, so the guides of the
+# nets that keep their wires are removed after global routing. With every
+# guide in place it routed the whole block afresh (54,000 violations after its
+# first pass, an hour at this size).
+proc route_touched {before round} {
+  global out signal_layers
+  set block [ord::get_db_block]
+  set start [clock seconds]
+
+  set destroyed 0
+  foreach name [changed_nets $before] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  set_routing_layers -signal met1-met5 -clock met4-met5
+  set conflicts [clear_conflicts $out/conflicts_$round.rpt]
+  puts "eco: round $round, routing of $destroyed changed nets and $conflicts nets in conflict removed in [elapsed $start]"
+  route_unwired $round 1
+
+  # A few markers can stay in one spot for many iterations, between a
+  # rerouted net and a kept one that the router does not move. The router
+  # stops after a bounded number of iterations, and every net named in a
+  # marker left then is routed again, kept ones included.
+  for {set pass 2} {$pass <= 4 && [marker_count $out/drc.rpt] > 0} {incr pass} {
+    set cleared [clear_marker_nets $out/drc.rpt 1]
+    puts "eco: round $round, pass $pass, [marker_count $out/drc.rpt] markers, routing of $cleared nets removed"
+    route_unwired $round $pass
+  }
+}
+
 proc marker_count {report} {
   return [llength [new_markers $report]]
 }

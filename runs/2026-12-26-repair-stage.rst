@@ -91,3 +91,51 @@ repair's own estimates, not routed results.
 The markers that remain are mostly met1 and met2 shorts against untouched wires
 near new or moved cells, which the router does not move because those nets have
 no guides.
+
+Second round of work
+--------------------
+
+Probes on the same database found the cause of markers that never cleared.
+After the touched nets' wires were removed, and before any routing, the
+router's own check (``drt::check_drc``) found 130 markers that the routed
+database did not have: met1 shorts and spacing errors between kept wires and
+the met1 pins of cells that legalisation had moved or sized up (``xor2_1`` to
+``xor2_2`` 58 times, scan flops 36). A net without guides is never moved, so
+those markers lasted to the last iteration. The stage now runs that check
+after removing the wires and routes the kept nets that it names again. It also
+routes again only the nets whose pins changed (a net gained or lost a pin, or
+one of its cells moved, flipped or changed master), which cut the removed wires
+from 3,246 to 2,078 on the first pass's database. On that database the route
+still did not converge (4,734 markers after two iterations, 3,700 of them in the
+register array, where repair of slews of up to 3 ns crowds in buffers). A
+sparse change of 57 short nets spread over the die went 63, 7, 7, 0 markers in
+395 s.
+
+Then the stage ran on the closure run's routed database (commit 6b157a1 and
+d0109f1, 8 threads), where repair touches far less. The router's own check of
+that database, before any change, already finds 12 markers (nine li1 "NS Metal"
+slivers 0.002 µm tall at row edges and three met4 spacing markers on trunk nets)
+although the routing stage reported none and sign-off's DRC passes it. The stage
+records them and judges only the markers that are not among them.
+
+.. code-block:: text
+
+   eco: 12 markers of the router's check on the routed database
+   [INFO RSZ-0034] Found 21 slew violations.
+   [INFO RSZ-0046] Found 44 endpoints with hold violations.
+   eco: shift hold before repair slow -0.111 fast -0.124
+   eco: shift hold after repair slow 0.214 fast 0.050
+   eco: round 1, routing of 88 changed nets and 0 nets in conflict removed in 27 s
+   eco: round 1, pass 1, detailed route of 348 nets in 335 s, 6 markers
+   eco: round 1, pass 2, detailed route of 6 nets in 222 s, 6 markers
+   eco: round 1, pass 3, detailed route of 6 nets in 209 s, 6 markers
+
+So 348 nets were routed in under six minutes, but six met1 shorts at three spots
+stayed, each between a rerouted net and a net of a new buffer
+(``u_window_array/net6784`` and ``u_window_array/net10050`` near x 1,421 µm,
+y 711 µm; ``u_sram_range_0/net5297`` and ``net11490`` near x 64.6 µm, y 917.8 µm;
+``rows[6].coordinates[173]`` and ``net9155`` near x 1,633.5 µm, y 917.8 µm), and
+routing the named nets again did not move them. The run was stopped in its
+fourth pass. In an earlier run of the same repair the first antenna round left
+9 of the 89 antenna nets. Until those shorts are understood the final stage
+takes the routed database, and the stage is run by ``make eco`` only.

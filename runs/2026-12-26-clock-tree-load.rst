@@ -140,3 +140,58 @@ mean arrival fell from 2.891 to 2.712 ns, but the latest register
 latest path of the committed tree the stages read, at the slow corner: root
 0.500 ns (0.226 pF), column driver 0.417 ns (0.031 pF), third level 0.465 ns,
 second level 0.595 ns, first level 0.593 ns, leaf 0.434 ns.
+
+On the routed layout
+--------------------
+
+In the closure run (runs/2026-12-26-closure-run.rst) the committed tree read, on
+extracted parasitics at the slow corner, 3.358 ns of ``clk_core`` insertion
+(mean 3.046, skew 0.769 ns) and 2.855 ns for ``clk_cfg``, whose mean lies
+0.274 ns before that of ``clk_core``. Register clock pins read 116 ps at the
+typical corner and sign-off's clocks check passed. The worst clock-net slew was
+0.402 ns at the slow corner on ``clock_trunk_2_clk_core_25_output``, which
+drives four first-level buffers and clock-gate copies and carries 8 antenna
+diodes that the tree's budget does not count.
+
+Trunk layers
+------------
+
+Global routing left 29 trunk guide pieces on met3 beyond pin access
+(``CHECK_GUIDES=1``), but the routed trunks had 329 wires on met1 to met3 beyond
+pin access (met3 9.6 mm). Reading the guides of the failing nets against their
+wires showed that the detailed router takes guides as a preference: on
+``clock_trunk_1_clk_core_2_output`` the span from x 445.6 to 583.0 µm at
+y 670.7 µm has only a met5 guide, yet the router laid met3 along all of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - where the failing lower-layer wires lie
+     - met3
+     - met1
+     - met2
+   * - wholly outside any guide on their layer
+     - 89 wires, 3.18 mm
+     - 13
+     - 10
+   * - starting in a pin-access guide and running out of it
+     - 124 wires, 4.43 mm
+     - 41
+     - 36
+   * - inside a met3 guide left by the repair passes
+     - 16 wires, 0.92 mm
+     - none
+     - none
+
+Trimming guides would have removed only the last row. A third attempt routed
+the trunks alone ahead of every other net, with met1 to met3 blocked over the
+die except for holes around each trunk pin, and then held the trunk wires as
+blockages for the rest (4 threads, a copy of the closure run's global route).
+The trunk pass left 11 wires beyond pin access (met3 9, met1 1, met2 1), all
+where one trunk drops into another trunk's pin hole, with 0 markers in about
+3 minutes. The full route after it tracked the normal one (29,622, 13,024,
+11,366, 1,521, 215, 48, 15 markers) and then stuck at 4 met1 markers from the
+ninth to the sixteenth iteration, probably pins next to held trunk vias that
+lost their access, and it was stopped after 54 minutes. That change was not
+kept. Pin access for every net before the trunk pass, and trunks routed in
+groups so that none uses another's pin hole, are the next steps.

@@ -110,3 +110,33 @@ clean checkout.
      - 926 markers, stopped
      - 3,592 nets routed again
      - repair stage on the routed layout
+   * - closure run, ``make signoff``
+     - 440215f, 861d508
+     - GDS, sign-off
+     - +0.651
+     - 0
+     - -0.144 (shift, tt, reset inputs); +0.018 func (ff)
+     - 0 after 19 extra iterations
+     - 0 router markers, 0 DRC, 89 antenna nets
+     - 70,961 cells, 50.9%
+     - closure run
+   * - trunks routed first
+     - closure run's global route
+     - detailed route, stopped
+     - not read
+     - not read
+     - not read
+     - not run
+     - 4 markers, stopped; trunk pass 11 wires beyond pin access
+     - not read
+     - clock trees sized by load
+   * - repair stage on the closure run
+     - d0109f1
+     - repair, detailed route, stopped
+     - not read
+     - 0
+     - +0.214 / +0.050 shift (repair's estimate)
+     - not run
+     - 6 markers after three passes, stopped
+     - 348 nets routed again
+     - repair stage on the routed layout

@@ -116,12 +116,14 @@ passes.
        about 0.22 ns at the slow corner. A tree built to the 0.4 ns clock-net
        limit passes the project's own check and fails sign-off.
      - high
-     - Leaf clock nets are built to about 0.22 ns at the slow corner, and the
-       3.5 ns insertion limit is met with that tree.
-     - first full sign-off run (clocks check), the project's
-       clock-slew and insertion scripts on the routed design
-     - open: the first full pass reads 210 ps at typical register clock
-       pins and 3.840 ns of insertion on the routed layout
+     - Each leaf buffer drives at most 0.090 pF including its estimated
+       wire, a budget set from the routed leaf nets of the first full pass,
+       and the 3.5 ns insertion limit is met with that tree.
+     - sign-off's clocks check, the project's clock-slew and insertion
+       scripts on the routed design
+     - closed by the closure run: 116 ps at typical register clock pins and
+       3.358 ns of insertion on the routed layout (the first full pass read
+       210 ps and 3.840 ns)
    * - R9
      - Port 0's clock, chip select, write enable and address bits 2 to 8 are
        on the macro's west face. Pair 0 flush with the west core edge cannot

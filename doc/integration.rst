@@ -8,9 +8,9 @@ corner, the scan-inserted netlist, the parasitics and the constraints of both
 modes. This note says what the chip must provide at the block's pins and what it
 can rely on there.
 
-Every figure below comes from the last full run, at commit 2d27c39, and is
-printed by the script or make target named beside it. The layout will be
-rebuilt, so the figures of a later run are those that the same targets print
+Every figure below comes from the closure run (layout of commit 440215f) unless
+it names another run, and is printed by the script or make target named beside
+it. The layout will be rebuilt, so the figures of a later run are those that the same targets print
 for it, and this note is brought up to date from them.
 
 Pins
@@ -134,47 +134,47 @@ own port budgets count from the mean. The table is printed by
      - macro clock pins (ns)
    * - ``clk_core``
      - slow
-     - 2.276
-     - 2.909
-     - 3.420
-     - 2.886 to 3.230
+     - 2.261
+     - 2.680
+     - 2.967
+     - 2.507 to 2.884
    * - ``clk_core``
      - typical
-     - 1.249
-     - 1.616
-     - 1.900
-     - 1.593 to 1.806
+     - 1.244
+     - 1.494
+     - 1.665
+     - 1.410 to 1.609
    * - ``clk_core``
      - fast
-     - 0.831
-     - 1.071
-     - 1.264
-     - 1.051 to 1.191
+     - 0.828
+     - 0.999
+     - 1.111
+     - 0.950 to 1.068
    * - ``clk_cfg``
      - slow
-     - 2.390
-     - 2.476
-     - 2.567
+     - 2.398
+     - 2.472
+     - 2.548
      - none
    * - ``clk_cfg``
      - typical
-     - 1.295
-     - 1.355
-     - 1.417
+     - 1.319
+     - 1.347
+     - 1.375
      - none
    * - ``clk_cfg``
      - fast
-     - 0.864
-     - 0.909
-     - 0.954
+     - 0.885
+     - 0.899
+     - 0.913
      - none
 
 The specification allows 3.5 ns of insertion delay at the slow corner. From an
-ideal edge the latest ``clk_core`` register is at 3.420 ns, but the block's own
+ideal edge the latest ``clk_core`` register is at 2.967 ns. The block's own
 insertion check (``scripts/clock_report.tcl``) drives the pin through the
 ``sky130_fd_sc_hd__buf_2`` of the port budgets and applies the 1.09 late derate,
-and reads 3.840 ns, so this target is still open. The mean ``clk_cfg`` register
-is about 0.43 ns earlier than the mean ``clk_core`` register at the slow corner.
+and reads 3.358 ns, within the limit. The mean ``clk_cfg`` register is about
+0.27 ns earlier than the mean ``clk_core`` register at the slow corner.
 
 Resets
 ------
@@ -320,7 +320,7 @@ on each edge, and the chip's met5 grid connects there by abutment. The block's
 drop analysis is fed at these strap ends alone, so the chip must bring both
 edges to its supply.
 
-Sign-off measured a static drop of 0.23% (4.1 mV) at 88.4 mW on the bench's
+Sign-off measured a static drop of 0.23% (4.1 mV) at 92.9 mW on the bench's
 workload, with 5 mW added for each SRAM. The drops of the chip's grid and the
 block's grid add. Taking the specification's 3% per rail as the budget from the
 chip's supply down to the block's cells, the block uses 7.7% of that budget and
@@ -430,7 +430,8 @@ a wrapper, with the constraints the models were written with and the 10 fF
 output load of the functional constraints on both sides, and compares setup and
 hold at the inputs, the clock-to-output delays and the insertion delays. The
 table is its result on the database of the run at 2d27c39, with the views
-written by the current flow. It fails where the two differ by more than 1% or
+written by the current flow. The closure run's views pass the same check in
+its ``make signoff``. It fails where the two differ by more than 1% or
 0.5 ps, the tolerance that sign-off allows between a rebuilt Liberty view and
 the committed one, and on anything that it cannot read. ``make
 views-negative-tests`` runs it on a copy of the slow model whose setup arc on

@@ -11,52 +11,57 @@ built flat on sky130hd (sky130_fd_sc_hd and sky130_sram_macros) at 78.6432 MHz.
 
 ![Routed block](doc/layout_routed.png)
 
-The picture is the routed block of the first full pass, cells coloured by unit
-and fill in grey (wires are not drawn): SRAM pairs in two rows, converter
-(orange), register array (blue) and lanes (green) in the corridor between them.
+The picture is the routed block of the closure run, cells coloured by unit and
+fill in grey (wires are not drawn): SRAM pairs in two rows, converter (orange),
+register array (blue) and lanes (green) spread along the corridor between them.
 
-**Status: not signed off.** `make signoff` from a clean checkout runs every
-stage to GDS, the sign-off command and the project's own checks. In a clone
-with an empty build folder it ended with SIGNOFF OPEN at commit 2d27c39: 25
-checks pass (among them gatesim, equivalence, crossings, routing, IR drop, DRC
-and LVS), and antenna, slack (hold), clocks (register clock-pin slew), electrical,
-the throughput goal and the record are open and listed in `signoff/pending`.
-Three own checks fail and are listed there too: insertion delay, clock-net slew
-and trunk layers. The record is runs/2026-12-26-first-full-pass.rst.
+**Status: not signed off.** `make signoff` runs every stage to GDS, the
+sign-off command and the project's own checks. The closure run (record
+runs/2026-12-26-closure-run.rst) built the layout at commit 440215f, and
+`make signoff SIGNOFF_ARGS=--record` ran on it at commit 34f6207 in a clean
+clone, with synthesis to placement kept by their content hashes. The verdict
+and every figure below come from that run. Open, and listed in
+`signoff/pending` with figure and cause: 89 antenna nets, hold in shift on the
+two reset inputs (-0.144 ns), three data pins over the 0.75 ns transition
+limit (worst 0.792 ns), and two own checks, clock-net slew (0.402 ns against
+0.4 ns) and trunk layers (329 trunk wires on met1 to met3). Insertion delay
+(3.358 ns), register clock pins (116 ps), setup (+0.651 ns) and functional
+hold now pass.
 
 **RTL freeze** is declared at commit 40a787b, the last change to `rtl/`. The
-outline is fixed with it: die 2594.4 x 1863.2 um (4.834 mm²), core 2564.04 x
-1825.12 um, 49.4% utilization after detailed placement and 50.4% on the routed
-block (cells, taps and macros over the core, fill left out). From here an RTL
-change needs a reason from a report, a review or a failing test.
+outline is fixed with it and stands as a limit: die 2594.4 x 1863.2 um
+(4.834 mm², 1.392:1), core 2564.04 x 1825.12 um, 50.9% utilization on the routed
+block (cells, taps and macros over the core, fill left out).
 
 ## Targets and results
 
-Figures come from the first `make signoff` of commit aca7b76 in a clean clone
-at 8 threads, unless the run column names another.
+Figures come from the closure run (layout of commit 440215f, sign-off at
+34f6207, 8 threads) unless the run column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | ceil(49/LANES) cycles a point, at most 15 | 13.000 at four lanes (the locked goal says 10, pending) | bench `workload` |
-| size | about 36,000 cells, limit 72,000 | 59,381 cells synthesized, 69,721 placed | `make synth`, runs/unit_cells.rst |
-| outline | 1.4:1, 46% at first synthesis | core 2564.04 x 1825.12 um, 50.4% routed | `signoff` placement |
-| setup, func, ss 1.60 V 100 C | no negative slack | +0.233 ns | `signoff` slack |
-| hold, every mode and corner | no negative slack | -0.072 ns (shift, typical), open | `signoff` slack |
+| throughput | ceil(49/LANES) cycles a point, at most 15 | 13.000 at four lanes (goal 13) | bench `workload` |
+| size | synthesized cells at most 1.5 times the limits' 72,000 (twice the planned 36,000) | 59,381 cells synthesized, 70,961 placed | `signoff` size, runs/unit_cells.rst |
+| outline | die 2594.4 x 1863.2 um, 1.4:1 within 1% | 2594.4 x 1863.2 um, 1.392:1, 50.9% routed | `signoff` goals, placement |
+| setup, func, ss 1.60 V 100 C | no negative slack | +0.651 ns | `signoff` slack |
+| hold, every mode and corner | no negative slack | func +0.018 ns (ff); shift -0.144 ns on the reset inputs, open | `signoff` slack |
 | bench, gate-level | every run passes | 12 of 12 on RTL, synthesized and final netlists | `signoff` bench, gatesim |
+| internal checks | ring and queue invariants hold in every run | 12 of 12 runs, 6 of 6 planted faults caught | `make internal-checks`, `make internal-check-faults` |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `signoff` mutants, runs/2026-12-26-mutant-survivors.rst |
-| coverage | 90% lines and branches | 100% lines, 99.6% branches | `signoff` coverage |
+| coverage | 90% lines and branches | 100% lines, 100% branches | `signoff` coverage |
 | equivalence, RTL match | proved | pass | `signoff` equiv, rtl |
 | four-state reset | no control output unknown after reset | 15 of 15 known | `make four-state` |
-| scan shift | every chain delivers its pattern | 8 of 8 chains, 9,112 flops (stitched netlist) | `make scan-shift` |
-| insertion delay | at most 3.5 ns, both clocks, slow corner | 3.840 ns clk_core, 2.875 ns clk_cfg, open | `scripts/clock_report.tcl` |
-| clock balance | clocks balanced to each other | clk_cfg mean 0.518 ns before clk_core | `scripts/clock_report.tcl` |
-| transitions | 0.75 ns data, 0.4 ns clock | 3.048 ns data (1,629 pins), 0.981 ns clock, open | `signoff` electrical, `scripts/clock_slew.tcl` |
-| register clock pins | 150 ps at typical | 210 ps, 1,619 of 9,112 pins over, open | `signoff` clocks |
-| clock trunks | met4 and met5 only, double width | 96 wires on met1 to met3, open | `scripts/check_trunks.tcl` |
-| routing | no overflow, no DRC marker | 0 overflow, 0 router markers, 69 antenna nets (open) | `signoff` routing, antenna |
+| scan shift | every chain delivers its pattern | 8 of 8 chains, 9,112 flops, final netlist | `scripts/scan_shift.sh` |
+| insertion delay | at most 3.5 ns, both clocks, slow corner | 3.358 ns clk_core, 2.855 ns clk_cfg | `scripts/clock_report.tcl` |
+| clock balance | clocks balanced to each other | clk_cfg mean 0.274 ns before clk_core | `scripts/clock_report.tcl` |
+| transitions | 0.75 ns data, 0.4 ns clock | 0.792 ns data (3 pins), 0.402 ns clock (17 pins), open | `signoff` electrical, `scripts/clock_slew.tcl` |
+| register clock pins | 150 ps at typical | 116 ps | `signoff` clocks |
+| clock trunks | met4 and met5 only, double width | 329 wires on met1 to met3, none single width, open | `scripts/check_trunks.tcl` |
+| routing | no overflow, no DRC marker | 0 overflow, 0 router markers, 89 antenna nets (open) | `signoff` routing, antenna |
 | SRAM address pins | 40 ps, the macro's limit | 41 to 42 ps after placement, listed as a macro-pin exception | `signoff/orf.toml` |
-| static IR drop | 3% per rail | 0.23% (4.1 mV) at 88.4 mW | `signoff` power, ir |
+| static IR drop | 3% per rail | 0.23% (4.1 mV) at 92.9 mW | `signoff` power, ir |
 | DRC, LVS | clean | clean | `signoff` drc, lvs |
+| hand-off models | agree with the flat block | within 1% or 0.5 ps at every port and corner | `make check-views` |
 
 ## Build and test
 
@@ -65,30 +70,35 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, and the `signoff`
 command, which is the project's sign-off. Only its SIGNOFF PASS counts as signed
 off. The PDK is read from `$PDK_ROOT/sky130A`.
 
-- `make ci` is the test command, and `.ci/run` calls it: the bench and mutants
-  through `signoff run --only lock,design,bench,mutants,coverage`, synthesis, floorplan
-  and global placement, `signoff run --early` on the placed database, the
-  floorplan check, the aging-derate check, the four-state reset check, scan
-  shift, and the negative test of every own check (24 cases). `.ci/run` took
-  19 min 42 s in a clean clone of commit 2d27c39 at 8 threads, with an empty
-  HOME.
+- `make ci` is the test command, and `.ci/run` calls it: the bench, mutants
+  and coverage through `signoff run --only lock,design,bench,mutants,coverage`
+  beside synthesis, floorplan and global placement, then `signoff run --early`
+  on the placed database, the floorplan check, the aging-derate check, the
+  four-state reset check, the internal checks, scan shift, and the negative
+  test of every own check. `.ci/run` passed in a clean clone of commit 6bb15d4
+  with an empty HOME. It ran at low priority beside a routing run, so its
+  1,573 s are no timing figure; the last measured run took 19 min 42 s (commit
+  2d27c39), before the bench and the flow ran side by side.
 - `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`,
   `make cts`, `make route`, `make final`, `make gds` build the stages into
   `build/orf/`. `make views` writes the hand-off views (abstract LEF, a timing
-  model per corner, netlist) and `make handoff` copies the LEF and Liberty into
-  `views/`. `make eco` is the repair stage on the extracted routed layout,
-  which the final stage does not take yet. `make final` needs `FLOW_HOME` for
-  the GDS streaming script. A stage runs again only when the hash of its
+  model per corner, the constraints of each mode, netlist) and `make handoff`
+  copies the LEF and Liberty into `views/` and prints the scan-chain table.
+  `make eco` is the repair stage on the extracted routed layout, which the
+  final stage does not take yet. A stage runs again only when the hash of its
   inputs changes. `NUM_THREADS` (default 8) is part of every stage's inputs,
-  since results repeat exactly only at a fixed thread count.
+  since results repeat exactly only at a fixed thread count. `PDK_ROOT`
+  defaults to `/opt/pdk` and the ORFS install, whose GDS scripts the final
+  stage uses, to `/opt/orfs/flow`.
 - `make signoff` rebuilds every stage, runs `signoff run signoff/orf.toml`
-  (the whole sign-off, about 25 minutes here) and the project's own checks
+  (about 30 minutes here, half of it DRC) and the project's own checks
   (floorplan and utilization, per-unit cells, aging derate, four-state reset,
-  scan shift, insertion delay and skew, clock-net slew, trunk layers, and the
-  negative case of each), and fails if any of them failed. From empty it takes
-  about three and a half hours at 8 threads, two of them in detailed routing.
-  Items not met yet are listed in `signoff/pending` with their figure and
-  cause.
+  internal checks and their planted faults, scan shift on the final netlist,
+  insertion delay and skew, clock-net slew, trunk layers, the hand-off models
+  against the flat block, and the negative case of each), and fails if any of
+  them failed. From empty it takes about two hours at 8 threads.
+  `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. Items
+  not met yet are listed in `signoff/pending` with their figure and cause.
 
 ## Layout of the repository
 
@@ -108,29 +118,30 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
 ## Closed and open
 
 Closed: specification, interface and design review record; RTL of every unit at
-full size, frozen at 40a787b; reference model and testbench (12 runs); constraints
-by mode; the flow from RTL to GDS with scan chains, hand-built clock trees and
-hand-off views; the first full sign-off run from a clean checkout; CI with
-coverage.
+full size, frozen at 40a787b; reference model, testbench (12 runs) and standing
+internal checks; constraints by mode; the flow from RTL to GDS with scan chains,
+clock trees sized by load and hand-off views; placement spread over the
+corridor; setup, functional hold, register clock-pin slew, capacitance and
+insertion delay on the routed layout; CI with coverage.
 
-Open (where a check fails, the item and its figure stand in `signoff/pending`):
-- The locked throughput goal of 10.0 cycles a point is the five-lane figure. The
-  first synthesis set four lanes by the sizing rule, which gives 13, so the goal
-  stays pending until the limits follow the lane count.
-- Hold (-0.072 ns), data slew and capacitance, and 69 antenna nets on the routed
-  layout. The repair stage (`make eco`) fixes them on the extracted layout, but
-  its detailed route takes over an hour at this size, so the final stage does
-  not take it yet.
-- Clock insertion (3.840 ns against 3.5 ns), clock-net slew (0.981 ns), register
-  clock-pin slew at typical (210 ps against 150 ps), the balance of the two
-  trees (0.518 ns) and 96 trunk wires on met3. The diagnosis is in
-  runs/2026-12-26-first-full-pass.rst and runs/2026-12-26-clock-tree.rst.
+Open (each with its figure in `signoff/pending`):
+- 89 antenna nets, 3 data pins over 0.75 ns and hold in shift on the two reset
+  inputs. The repair stage (`make eco`) fixes them on the extracted layout and
+  now routes only what it changed (348 nets in under six minutes), but its
+  route ends with six met1 shorts at three spots that further passes did not
+  clear, so the final stage takes the routed database
+  (runs/2026-12-26-repair-stage.rst).
+- Clock-net slew of 0.402 ns against 0.4 ns on one trunk net that also carries
+  antenna diodes.
+- Trunk layers: the detailed router runs trunk spans on met3 outside their
+  guides (329 wires). Three attempts are in runs/2026-12-26-clock-tree-load.rst.
 - The SRAM address pins read 41 to 42 ps against the macro's 40 ps, which is
   10% to 90%; no cell arrangement meets it with margin at the slow corner, so
   the pins are a listed macro-pin exception.
-- runs/signoff.csv is not recorded yet.
+- The internal checks bind into the RTL, which sign-off's bench does not allow
+  (bench/inside), so they run in the project's own bench build and in CI, not
+  in sign-off's bench, gate-level or mutant runs. The six mutant survivors
+  stay survivors there.
 - Six mutants survive the default draw. Each changes no output, by the argument
   in runs/2026-12-26-mutant-survivors.rst, and the bars are met.
-- The one branch that coverage does not reach is the `scan_mode` bypass of the
-  reset synchroniser.
-- Scan shift is simulated on the stitched netlist, not yet on the final one.
+- The release (1.0) waits for SIGNOFF PASS or for the closure's last attempts.

@@ -19,14 +19,18 @@ register array (blue) and lanes (green) spread along the corridor between them.
 sign-off command and the project's own checks. The closure run (record
 runs/2026-12-26-closure-run.rst) built the layout at commit 440215f, and
 `make signoff SIGNOFF_ARGS=--record` ran on it at commit 34f6207 in a clean
-clone, with synthesis to placement kept by their content hashes. The verdict
-and every figure below come from that run. Open, and listed in
-`signoff/pending` with figure and cause: 89 antenna nets, hold in shift on the
-two reset inputs (-0.144 ns), three data pins over the 0.75 ns transition
-limit (worst 0.792 ns), and two own checks, clock-net slew (0.402 ns against
-0.4 ns) and trunk layers (329 trunk wires on met1 to met3). Insertion delay
-(3.358 ns), register clock pins (116 ps), setup (+0.651 ns) and functional
-hold now pass.
+clone, with synthesis to placement kept by their content hashes. Every figure
+below comes from that run. The command gave SIGNOFF FAIL there with 27 checks
+passed, because the record's pending row still stood while the run wrote
+`runs/signoff.csv`. With the file committed and the row removed (commit
+dced94a), the command alone ran again on the same build: SIGNOFF OPEN, 28 checks passed (record included), antenna, slack and electrical open.
+Open, and listed in `signoff/pending` with figure and cause: 89 antenna nets,
+hold in shift on the two reset inputs (-0.144 ns) and three data pins over the
+0.75 ns transition limit (worst 0.792 ns). Two own checks fail and are listed
+there too: clock-net slew (0.402 ns against 0.4 ns) and trunk layers (329
+trunk wires on met1 to met3). Every other own check passes, among them
+insertion delay (3.358 ns), scan shift on the final netlist and the hand-off
+models against the flat block.
 
 **RTL freeze** is declared at commit 40a787b, the last change to `rtl/`. The
 outline is fixed with it and stands as a limit: die 2594.4 x 1863.2 um

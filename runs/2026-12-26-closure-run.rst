@@ -33,7 +33,13 @@ Sign-off
 ``make signoff`` at commit 440215f gave SIGNOFF FAIL: 25 checks passed, antenna,
 slack and record were open, and clocks, electrical and rebuilt failed only
 because two pending rows no longer matched a miss and the committed views were
-the first pass's. The rows and views were brought up to date in commit 34f6207.
+the first pass's. The rows and views were brought up to date in commit 34f6207,
+and ``make signoff SIGNOFF_ARGS=--record`` there gave SIGNOFF FAIL with 27 checks
+passed: record failed only because its pending row still stood while the run
+wrote ``runs/signoff.csv``. The own checks passed except clock-net slew and
+trunk layers. With the file committed and the row removed (commit dced94a), the
+command alone ran again on the same build and gave SIGNOFF OPEN: 28 checks
+passed, antenna, slack and electrical open.
 
 .. list-table::
    :header-rows: 1

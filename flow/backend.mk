@@ -34,9 +34,8 @@ $(BUILD)/route/detailed.odb: $(BUILD)/route/detailed.sha256
 	$(call run,$(OPENROAD) flow/detailed_route.tcl < /dev/null,detailed_route)
 
 # Parasitics of the routed layout, repair of what it still misses, antennas,
-# and the parasitics and timing of the repaired layout. The final stage does
-# not take it yet: its detailed route ends with a few shorts between rerouted
-# nets that further passes did not clear (runs/2026-12-26-repair-stage.rst).
+# and the parasitics and timing of the repaired layout, which the final stage
+# takes. Each step of the repair runs in a session of its own (flow/eco.tcl).
 SHIFT_SDC ?= constraints/shift.sdc
 
 $(BUILD)/eco/extract.sha256: $(BUILD)/route/detailed.odb FORCE
@@ -55,7 +54,7 @@ $(BUILD)/eco/eco.rpt: $(BUILD)/eco/eco.odb
 	$(call run,EXTRACT_STAGE=eco $(OPENROAD) flow/extract.tcl < /dev/null,extract_eco)
 
 # Fill, views, parasitics and the GDS
-$(BUILD)/final/inputs.sha256: $(BUILD)/route/detailed.odb FORCE
+$(BUILD)/final/inputs.sha256: $(BUILD)/eco/eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl $(BACKEND) $(FUNC_SDC),$(THREADS))
 
 $(BUILD)/final/orf.odb $(BUILD)/final/orf.gds &: $(BUILD)/final/inputs.sha256

@@ -1,16 +1,27 @@
 # Timing, slew and antenna repair on the routed database, with extracted parasitics
+#
+# On the closure run's database, the first detailed route of the repair left
+# six met1 shorts, each where a routed met1 wire ran along the track of a new
+# cell's input pin. Three more routes of the nets named in them, in the same
+# session, left the same six shorts; one route of the same nets in a fresh
+# session, from the written database, cleared them. The router evidently
+# keeps state between its calls in a session. Each step therefore runs in a
+# session of its own: this script starts one OpenROAD process for every step,
+# and every step reads and writes a database.
+#   baseline  the router's own check of the routed database
+#   repair    slew, load, setup and hold repair in func and in shift, and
+#             antenna repair on the routed wires, legalised and globally routed
+#   route     detailed routing of the nets without wires; the nets named in a
+#             marker left then lose their wires and are globally routed again
+#   extract   parasitics of a routed round at both corners, in a session that
+#             never writes the database, since extraction drops the router's
+#             patches from the wires it reads
+#   rework    antenna, transition and load repair of what the round's routes
+#             still miss, legalised and globally routed
 source [file dirname [info script]]/corners.tcl
 set out $build/eco
 file mkdir $out
-read_corners $build/route/detailed.odb
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_corner_timing
-set_dont_use $dont_use
-set_placement_padding -masters $tie_cell -left 1 -right 1
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/routed_$corner.spef
-}
+set eco_script [info script]
 
 # Detailed routing iterations of a pass. Markers between a rerouted net and
 # a kept one took 5 to 10 minutes an iteration without clearing.
@@ -160,16 +171,16 @@ proc new_markers {report} {
   return $found
 }
 
-# Routing again of the changed nets. The detailed router reroutes every net
-# that has a guide and keeps the wires of the others, so the guides of the
-# nets that keep their wires are removed after global routing. With every
-# guide in place it routed the whole block afresh (54,000 violations after its
-# first pass, an hour at this size).
-proc route_touched {before round} {
-  global out signal_layers
+# Wires of the changed nets and of the kept nets in conflict with them go,
+# and the nets without wires are routed globally. The detailed router
+# reroutes every net that has a guide and keeps the wires of the others, so
+# the guides of the nets that keep their wires are removed after global
+# routing. With every guide in place it routed the whole block afresh (54,000
+# violations after its first pass, an hour at this size).
+proc unroute_touched {before round} {
+  global out
   set block [ord::get_db_block]
   set start [clock seconds]
-
   set destroyed 0
   foreach name [changed_nets $before] {
     set net [$block findNet $name]
@@ -181,33 +192,21 @@ proc route_touched {before round} {
   set_routing_layers -signal met1-met5 -clock met4-met5
   set conflicts [clear_conflicts $out/conflicts_$round.rpt]
   puts "eco: round $round, routing of $destroyed changed nets and $conflicts nets in conflict removed in [elapsed $start]"
-  route_unwired $round 1
-
-  # A few markers can stay in one spot for many iterations, between a
-  # rerouted net and a kept one that the router does not move. The router
-  # stops after a bounded number of iterations, and every net named in a
-  # marker left then is routed again, kept ones included.
-  for {set pass 2} {$pass <= 4 && [marker_count $out/drc.rpt] > 0} {incr pass} {
-    set cleared [clear_marker_nets $out/drc.rpt 1]
-    puts "eco: round $round, pass $pass, [marker_count $out/drc.rpt] markers, routing of $cleared nets removed"
-    route_unwired $round $pass
-  }
+  route_globally $round
 }
 
 proc marker_count {report} {
   return [llength [new_markers $report]]
 }
 
-# Global and detailed routing of the nets without wires
-proc route_unwired {round pass} {
-  global out signal_layers drt_iterations
+# Global routing of the nets without wires. The router takes the wires of the
+# others as blockages and ignores layer adjustments then, and it stops early
+# rather than clear every overflow, which took 13 to 20 minutes here. It may
+# lift the trunk rule from a congested net (GRT-0273), so every rule is put
+# back.
+proc route_globally {round} {
+  global out signal_layers
   set block [ord::get_db_block]
-
-  # Global routing of the nets without wires. The router takes the wires of
-  # the others as blockages and ignores layer adjustments then, and it stops
-  # early rather than clear every overflow, which took 13 to 20 minutes here.
-  # It may lift the trunk rule from a congested net (GRT-0273), so every rule
-  # is put back.
   set start [clock seconds]
   set rules {}
   foreach net [$block getNets] {
@@ -221,8 +220,7 @@ proc route_unwired {round pass} {
   foreach {net rule} $rules {
     $net setNonDefaultRule $rule
   }
-
-  set rerouted 0
+  set unrouted 0
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
@@ -230,17 +228,22 @@ proc route_unwired {round pass} {
     if {[$net getWire] ne "NULL"} {
       $net clearGuides
     } elseif {[llength [$net getGuides]] > 0} {
-      incr rerouted
+      incr unrouted
     }
   }
-  puts "eco: round $round, global route in [elapsed $start], $rerouted nets to route"
+  puts "eco: round $round, global route in [elapsed $start], $unrouted nets to route"
+  return $unrouted
+}
 
+# Detailed routing of the nets that have guides, those without wires
+proc route_detailed {round pass} {
+  global out drt_iterations
   set start [clock seconds]
   set_routing_layers -signal met1-met5 -clock met4-met5
   file delete -force $out/drc.rpt
   detailed_route -output_drc $out/drc.rpt -verbose 1 -droute_end_iter $drt_iterations
   file copy -force $out/drc.rpt $out/drc_${round}_$pass.rpt
-  puts "eco: round $round, pass $pass, detailed route of $rerouted nets in [elapsed $start],\
+  puts "eco: round $round, pass $pass, detailed route in [elapsed $start],\
     [marker_count $out/drc.rpt] markers"
 }
 
@@ -276,66 +279,207 @@ proc pad_hold {margin} {
   }
 }
 
-# The router's own check of the routed database before any change
-set_routing_layers -signal met1-met5 -clock met4-met5
-drt::check_drc -output_file $out/baseline.rpt
-set baseline_markers [dict create]
-foreach marker [read_markers $out/baseline.rpt] {
-  dict set baseline_markers [lrange $marker 0 2] 1
+# Pins over their transition or load limit, from the timer's report
+proc electrical_misses {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  return [regexp -all {\(VIOLATED\)} [read_file $report]]
 }
-puts "eco: [dict size $baseline_markers] markers of the router's check on the routed database"
 
-set before [snapshot]
-set start [clock seconds]
-
-# Antennas on the routed wires
-set_routing_layers -signal [join $signal_layers -] -clock met4-met5
-repair_antennas $diode_cell -iterations 1 -ratio_margin 30
-
-# Slew, capacitance, setup and functional hold
-repair_design -slew_margin 10 -cap_margin 10 -max_utilization $utilization_max_pct
-repair_timing -setup -max_utilization $utilization_max_pct
-repair_hold
-
-# Hold in scan shift. Functional timing waives hold on the reset inputs, and
-# shift times them into the synchronisers' first stages, so hold is repaired
-# once more with the shift constraints. They stay in force for the rest of the
-# session, since an input delay with a reference pin can't be removed.
-unset_path_exceptions -hold -from [get_ports {rst_core_n rst_cfg_n}]
-read_sdc $::env(SHIFT_SDC_FILE)
-puts "eco: shift hold before repair [worst_hold]"
-repair_timing -hold -hold_margin $hold_margin_ns -max_utilization $utilization_max_pct
-pad_hold $hold_margin_ns
-puts "eco: shift hold after repair [worst_hold]"
-puts "eco: repair in [elapsed $start]"
-
-place_touched $before
-route_touched $before 1
-global_connect
-
-# Antennas of the rerouted nets, three rounds at most
-for {set round 2} {$round <= 4} {incr round} {
-  set antenna_nets [check_antennas -report_file $out/antenna_$round.rpt]
-  puts "eco: $antenna_nets nets over the antenna ratio"
-  if {$antenna_nets == 0} {
-    break
+# Markers of the router's check of the routed database, for new_markers
+proc read_baseline {} {
+  set ::baseline_markers [dict create]
+  foreach marker [read_markers $::out/baseline.rpt] {
+    dict set ::baseline_markers [lrange $marker 0 2] 1
   }
-  set before [snapshot]
-  repair_antennas $diode_cell -iterations 1 -ratio_margin 30
-  place_touched $before
-  route_touched $before $round
-  global_connect
 }
-if {$antenna_nets > 0} {
-  set antenna_nets [check_antennas -report_file $out/antenna.rpt]
-  puts "eco: $antenna_nets nets over the antenna ratio after the last round"
-}
-check_supplies
 
-set violations [marker_count $out/drc.rpt]
-set kept [expr {[llength [read_markers $out/drc.rpt]] - $violations}]
-puts "eco: $violations routing violations, and $kept of the routed database's own markers"
-write_db $out/eco.odb
-if {$violations > 0} {
-  error "eco: detailed route left $violations violations, listed in $out/drc.rpt"
+# A step in a session of its own. Returns 1 when it writes a database with
+# nets left to route.
+proc run_step {step args} {
+  set ::env(ECO_STEP) $step
+  set ::env(ECO_ARGS) $args
+  file delete -force $::out/step.result
+  exec openroad -exit -no_init $::eco_script < /dev/null >@ stdout 2>@ stderr
+  set result [string trim [read_file $::out/step.result]]
+  return $result
+}
+
+proc read_file {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  return $text
+}
+
+proc write_result {value} {
+  set file [open $::out/step.result w]
+  puts $file $value
+  close $file
+}
+
+proc open_step {path} {
+  read_corners $path
+  set ::clock_tree_built 1
+  read_corner_timing
+  set_dont_use $::dont_use
+  set_placement_padding -masters $::tie_cell -left 1 -right 1
+  read_baseline
+}
+
+if {![info exists ::env(ECO_STEP)]} {
+  # Driver. Routing rounds: one after the repair, and up to three more for
+  # antennas of rerouted nets. A round's detailed route runs again, at most
+  # three more times, on the nets named in markers that it left.
+  set start [clock seconds]
+  run_step baseline
+  set database $out/round_1.odb
+  run_step repair $database
+  for {set round 1} {1} {incr round} {
+    set routed $out/routed_$round.odb
+    for {set pass 1} {$pass <= 4} {incr pass} {
+      set markers [run_step route $database $routed $round $pass]
+      if {$markers == 0} {
+        break
+      }
+      set database $out/round_${round}_$pass.odb
+      file rename -force $routed $database
+    }
+    set database $routed
+    set next_round [expr {$round + 1}]
+    set next $out/round_$next_round.odb
+    run_step extract $database $next_round
+    set misses [run_step rework $database $next $next_round]
+    if {$misses == 0 || $round == 4} {
+      break
+    }
+    set database $next
+  }
+  puts "eco: $misses antenna nets and transition or load pins left after round $round"
+  file copy -force $database $out/eco.odb
+  puts "eco: done in [elapsed $start]"
+  exit 0
+}
+
+set step $::env(ECO_STEP)
+set step_args $::env(ECO_ARGS)
+switch $step {
+  baseline {
+    # The router's own check of the routed database before any change
+    read_db $build/route/detailed.odb
+    set_routing_layers -signal met1-met5 -clock met4-met5
+    drt::check_drc -output_file $out/baseline.rpt
+    puts "eco: [llength [read_markers $out/baseline.rpt]] markers of the router's check on the routed database"
+    write_result 0
+  }
+  repair {
+    lassign $step_args database
+    open_step $build/route/detailed.odb
+    foreach corner {slow fast} {
+      read_spef -corner $corner $out/routed_$corner.spef
+    }
+    set before [snapshot]
+    set start [clock seconds]
+
+    # Antennas on the routed wires
+    set_routing_layers -signal [join $signal_layers -] -clock met4-met5
+    repair_antennas $diode_cell -iterations 1 -ratio_margin 30
+
+    # Nets that repair makes have no parasitics in the SPEF. Without
+    # placement estimates beneath it, repair sized them by wire-load models:
+    # on the closure run, ten wire buffers went in at the smallest sizes and
+    # drove their routed wires at up to 1.81 ns. The estimates stand for the
+    # new nets, the SPEF for every other. The estimates come after antenna
+    # repair: made ahead of it, with diodes later removed, they stopped the
+    # estimator (EST-0104).
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $out/routed_$corner.spef
+    }
+
+    # Slew, capacitance, setup and functional hold
+    repair_design -slew_margin 10 -cap_margin 10 -max_utilization $utilization_max_pct
+    repair_timing -setup -max_utilization $utilization_max_pct
+    repair_hold
+
+    # Hold in scan shift. Functional timing waives hold on the reset inputs,
+    # and shift times them into the synchronisers' first stages, so hold is
+    # repaired once more with the shift constraints. They stay in force for
+    # the rest of the session, since an input delay with a reference pin
+    # can't be removed.
+    unset_path_exceptions -hold -from [get_ports {rst_core_n rst_cfg_n}]
+    read_sdc $::env(SHIFT_SDC_FILE)
+    puts "eco: shift hold before repair [worst_hold]"
+    repair_timing -hold -hold_margin $hold_margin_ns -max_utilization $utilization_max_pct
+    pad_hold $hold_margin_ns
+    puts "eco: shift hold after repair [worst_hold]"
+    puts "eco: repair in [elapsed $start]"
+
+    place_touched $before
+    unroute_touched $before 1
+    write_db $database
+    write_result 1
+  }
+  route {
+    lassign $step_args database routed round pass
+    read_db $database
+    read_baseline
+    route_detailed $round $pass
+    set markers [marker_count $out/drc.rpt]
+    if {$markers > 0 && $pass < 4} {
+      # The nets named in the markers are routed again in a fresh session
+      set cleared [clear_marker_nets $out/drc.rpt 1]
+      puts "eco: round $round, pass $pass, $markers markers, routing of $cleared nets removed"
+      route_globally $round
+    }
+    global_connect
+    write_db $routed
+    write_result $markers
+    if {$markers > 0 && $pass == 4} {
+      error "eco: detailed route left $markers violations, listed in $out/drc.rpt"
+    }
+  }
+  extract {
+    lassign $step_args database round
+    read_corners $database
+    define_process_corner -ext_model_index 0 X
+    foreach corner {slow fast} {
+      extract_parasitics -ext_model_file [dict get $rc_rules $corner]
+      write_spef $out/round_${round}_$corner.spef
+    }
+    write_result 0
+  }
+  rework {
+    # Nets that the round routed again can come back longer than repair saw
+    # them: on the closure run a two-pin net of 840 um to an SRAM wrapper
+    # went from 0.62 to 0.82 ns. They are repaired on the round's parasitics,
+    # with antennas, until a round leaves nothing.
+    lassign $step_args database next round
+    open_step $database
+    set before [snapshot]
+    set antenna_nets [check_antennas -report_file $out/antenna_$round.rpt]
+    puts "eco: round $round, $antenna_nets nets over the antenna ratio"
+    if {$antenna_nets > 0 && $round <= 4} {
+      set_routing_layers -signal [join $signal_layers -] -clock met4-met5
+      repair_antennas $diode_cell -iterations 1 -ratio_margin 30
+    }
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+      read_spef -corner $corner $out/round_${round}_$corner.spef
+    }
+    set electrical [electrical_misses $out/electrical_$round.rpt]
+    puts "eco: round $round, $electrical transition and load pins over their limits"
+    if {$electrical > 0 && $round <= 4} {
+      repair_design -slew_margin 10 -cap_margin 10 -max_utilization $utilization_max_pct
+    }
+    if {$antenna_nets + $electrical > 0 && $round <= 4} {
+      place_touched $before
+      unroute_touched $before $round
+      write_db $next
+    }
+    check_supplies
+    write_result [expr {$antenna_nets + $electrical}]
+  }
+  default {
+    error "eco: unknown step $step"
+  }
 }

@@ -2,7 +2,7 @@
 source [file dirname [info script]]/corners.tcl
 set out $build/final
 file mkdir $out
-read_corners $build/route/detailed.odb
+read_corners $build/eco/eco.odb
 set block [ord::get_db_block]
 
 # The GDS takes its layer map and DEF reader from the ORFS install, which is

@@ -37,7 +37,10 @@ passes.
        (specification, Clocks, resets and modes).
      - timing report kept in runs/ of a configuration register into
        the frame register, showing a full ``clk_core`` period of setup window
-     - open until the timing report is kept
+     - closed: the release run's record keeps the path from the minimum
+       radius register into the input unit's frame command on the final
+       layout (section "The clock-domain crossing path"): capture one
+       ``clk_core`` period after launch, +9.802 ns at the slow corner
    * - R2
      - Input at the sensor rate, one beat in 15 cycles. The loader overtakes
        the writer after about 750 centres and reads a slot that still holds

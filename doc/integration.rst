@@ -8,8 +8,8 @@ corner, the scan-inserted netlist, the parasitics and the constraints of both
 modes. This note says what the chip must provide at the block's pins and what it
 can rely on there.
 
-Every figure below comes from the closure run (layout of commit 440215f) unless
-it names another run, and is printed by the script or make target named beside
+Every figure below comes from the release run (layout of commit f40ae21,
+sign-off at 0b08a0a) unless it names another run, and is printed by the script or make target named beside
 it. The layout will be rebuilt, so the figures of a later run are those that the same targets print
 for it, and this note is brought up to date from them.
 
@@ -134,38 +134,38 @@ own port budgets count from the mean. The table is printed by
      - macro clock pins (ns)
    * - ``clk_core``
      - slow
-     - 2.261
-     - 2.680
+     - 2.285
+     - 2.682
      - 2.967
-     - 2.507 to 2.884
+     - 2.528 to 2.885
    * - ``clk_core``
      - typical
-     - 1.244
-     - 1.494
-     - 1.665
-     - 1.410 to 1.609
+     - 1.258
+     - 1.495
+     - 1.666
+     - 1.418 to 1.610
    * - ``clk_core``
      - fast
-     - 0.828
-     - 0.999
+     - 0.837
+     - 1.000
      - 1.111
-     - 0.950 to 1.068
+     - 0.955 to 1.069
    * - ``clk_cfg``
      - slow
-     - 2.398
-     - 2.472
-     - 2.548
+     - 2.400
+     - 2.473
+     - 2.549
      - none
    * - ``clk_cfg``
      - typical
-     - 1.319
-     - 1.347
-     - 1.375
+     - 1.320
+     - 1.348
+     - 1.376
      - none
    * - ``clk_cfg``
      - fast
-     - 0.885
-     - 0.899
+     - 0.886
+     - 0.900
      - 0.913
      - none
 
@@ -429,9 +429,7 @@ routed block with its extracted parasitics and once through the Liberty model in
 a wrapper, with the constraints the models were written with and the 10 fF
 output load of the functional constraints on both sides, and compares setup and
 hold at the inputs, the clock-to-output delays and the insertion delays. The
-table is its result on the database of the run at 2d27c39, with the views
-written by the current flow. The closure run's views pass the same check in
-its ``make signoff``. It fails where the two differ by more than 1% or
+table is its result in the release run's ``make signoff``. It fails where the two differ by more than 1% or
 0.5 ps, the tolerance that sign-off allows between a rebuilt Liberty view and
 the committed one, and on anything that it cannot read. ``make
 views-negative-tests`` runs it on a copy of the slow model whose setup arc on
@@ -454,7 +452,7 @@ views-negative-tests`` runs it on a copy of the slow model whose setup arc on
      - clock to output
      - 484
      - 0
-     - 0.0020
+     - 0.0021
    * - slow
      - insertion delay
      - 8
@@ -469,7 +467,7 @@ views-negative-tests`` runs it on a copy of the slow model whose setup arc on
      - clock to output
      - 484
      - 0
-     - 0.0012
+     - 0.0013
    * - typical
      - insertion delay
      - 8

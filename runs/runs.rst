@@ -140,3 +140,33 @@ clean checkout.
      - 6 markers after three passes, stopped
      - 348 nets routed again
      - repair stage on the routed layout
+   * - trunk wire from the routed run, tree stage only
+     - closure run's placement, working copy
+     - clock tree
+     - not repaired
+     - not repaired
+     - not run
+     - not run
+     - not run
+     - 0.447 ns clock slew at a driver below the root on estimates, not routed
+     - clock-net slew, three attempts
+   * - repair stage in sessions, probes on the closure run
+     - bd6db88 to f40ae21, working copies
+     - repair stage
+     - +0.651
+     - 0
+     - +0.049 (ff)
+     - not run
+     - 0 markers, 0 antenna nets, 0 data pins over 0.75 ns; clock slew 0.407 ns with the diodes removed (not kept)
+     - 348 nets routed again in 913 s
+     - repair stage in sessions, in the chain
+   * - release run, ``make signoff`` from an empty build
+     - bd6db88, f40ae21, 0b08a0a
+     - GDS, sign-off
+     - +0.651
+     - 0
+     - +0.049 func and shift (ff)
+     - 0 after 19 extra iterations
+     - 0 router markers, 0 DRC, 0 antenna nets
+     - 71,269 cells, 50.9%
+     - release run

@@ -20,3 +20,13 @@ puts [format "clk_core period %.5f ns, clk_cfg period %.5f ns, ratio %.6f" \
   $period_core $period_cfg [expr {$period_cfg / $period_core}]]
 report_checks -from [get_clocks clk_cfg] -to [get_clocks clk_core] -path_delay max \
   -format full_clock_expanded -digits 3
+
+# The minimum radius as the input unit takes it into its frame command at
+# the start of a frame: a configuration register into a clk_core register
+set radius [get_cells -quiet u_axil_regs/min_radius*]
+if {[llength $radius] == 0} {
+  error "crossing_path: no minimum-radius configuration register"
+}
+puts "minimum radius, [llength $radius] configuration registers into clk_core"
+report_checks -from $radius -to [get_clocks clk_core] -path_delay max \
+  -format full_clock_expanded -digits 3

@@ -11,57 +11,61 @@ built flat on sky130hd (sky130_fd_sc_hd and sky130_sram_macros) at 78.6432 MHz.
 
 ![Routed block](doc/layout_routed.png)
 
-The picture is the routed block of the closure run, cells coloured by unit and
-fill in grey (wires are not drawn): SRAM pairs in two rows, converter (orange),
-register array (blue) and lanes (green) spread along the corridor between them.
+The picture is the routed block of the release run, cells coloured by unit
+and fill in grey (wires are not drawn): SRAM pairs in two rows, converter
+(orange), register array (blue) and lanes (green) spread along the corridor
+between them.
 
-**Status: not signed off.** `make signoff` runs every stage to GDS, the
-sign-off command and the project's own checks. The closure run (record
-runs/2026-12-26-closure-run.rst) built the layout at commit 440215f, and
-`make signoff SIGNOFF_ARGS=--record` ran on it at commit 34f6207 in a clean
-clone, with synthesis to placement kept by their content hashes. Every figure
-below comes from that run. The command gave SIGNOFF FAIL there with 27 checks
-passed, because the record's pending row still stood while the run wrote
-`runs/signoff.csv`. With the file committed and the row removed (commit
-dced94a), the command alone ran again on the same build: SIGNOFF OPEN, 28 checks passed (record included), antenna, slack and electrical open.
-Open, and listed in `signoff/pending` with figure and cause: 89 antenna nets,
-hold in shift on the two reset inputs (-0.144 ns) and three data pins over the
-0.75 ns transition limit (worst 0.792 ns). Two own checks fail and are listed
-there too: clock-net slew (0.402 ns against 0.4 ns) and trunk layers (329
-trunk wires on met1 to met3). Every other own check passes, among them
-insertion delay (3.358 ns), scan shift on the final netlist and the hand-off
-models against the flat block.
+**Status: not signed off by the project's own bar.** The release run (record
+"Release run" in runs/) built the block from an empty build folder in a fresh
+clone at 8 threads, from synthesis through detailed routing at commit bd6db88,
+the repair stage and the final stage at f40ae21, and ran
+`make signoff SIGNOFF_ARGS=--record` at 0b08a0a, where stages whose inputs had
+not changed were kept by their content hashes. Every figure below comes from
+that run. The sign-off command passed every check but three, and those three
+(antenna, slack, electrical) failed only because their pending rows no longer
+matched any miss; the rows were removed with the recorded figures in the next
+commit, where the command runs again (see Release below). Two of the project's
+own checks fail and stay listed in `signoff/pending` with figure, cause and
+three attempts each: clock-net slew (0.402 ns against 0.4 ns on one trunk net)
+and trunk layers (345 trunk wires on met1 to met3). Every other own check
+passes.
 
 **RTL freeze** is declared at commit 40a787b, the last change to `rtl/`. The
 outline is fixed with it and stands as a limit: die 2594.4 x 1863.2 um
 (4.834 mm², 1.392:1), core 2564.04 x 1825.12 um, 50.9% utilization on the routed
 block (cells, taps and macros over the core, fill left out).
 
+## Release
+
+Release 1.0 is described under "Release 1.0" at the end of this file, with its
+commit and the verdicts of its runs.
+
 ## Targets and results
 
-Figures come from the closure run (layout of commit 440215f, sign-off at
-34f6207, 8 threads) unless the run column names another.
+Figures come from the release run (layout of commit f40ae21, sign-off at
+0b08a0a, 8 threads) unless the run column names another.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | ceil(49/LANES) cycles a point, at most 15 | 13.000 at four lanes (goal 13) | bench `workload` |
-| size | synthesized cells at most 1.5 times the limits' 72,000 (twice the planned 36,000) | 59,381 cells synthesized, 70,961 placed | `signoff` size, runs/unit_cells.rst |
+| size | the size check holds synthesized cells to at most 1.5 times the limits' 72,000 (twice the planned 36,000), so at most 108,000 | 59,381 cells synthesized, 71,269 placed | `signoff` size, runs/unit_cells.rst |
 | outline | die 2594.4 x 1863.2 um, 1.4:1 within 1% | 2594.4 x 1863.2 um, 1.392:1, 50.9% routed | `signoff` goals, placement |
 | setup, func, ss 1.60 V 100 C | no negative slack | +0.651 ns | `signoff` slack |
-| hold, every mode and corner | no negative slack | func +0.018 ns (ff); shift -0.144 ns on the reset inputs, open | `signoff` slack |
+| hold, every mode and corner | no negative slack | func +0.049 ns (ff), shift +0.049 ns (ff), +0.110 ns (tt), +0.222 ns (ss) | `signoff` slack |
 | bench, gate-level | every run passes | 12 of 12 on RTL, synthesized and final netlists | `signoff` bench, gatesim |
 | internal checks | ring and queue invariants hold in every run | 12 of 12 runs, 6 of 6 planted faults caught | `make internal-checks`, `make internal-check-faults` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `signoff` mutants, runs/2026-12-26-mutant-survivors.rst |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `signoff` mutants, mutant-survivor record |
 | coverage | 90% lines and branches | 100% lines, 100% branches | `signoff` coverage |
 | equivalence, RTL match | proved | pass | `signoff` equiv, rtl |
 | four-state reset | no control output unknown after reset | 15 of 15 known | `make four-state` |
 | scan shift | every chain delivers its pattern | 8 of 8 chains, 9,112 flops, final netlist | `scripts/scan_shift.sh` |
-| insertion delay | at most 3.5 ns, both clocks, slow corner | 3.358 ns clk_core, 2.855 ns clk_cfg | `scripts/clock_report.tcl` |
+| insertion delay | at most 3.5 ns, both clocks, slow corner | 3.358 ns clk_core (skew 0.743 ns), 2.856 ns clk_cfg | `scripts/clock_report.tcl` |
 | clock balance | clocks balanced to each other | clk_cfg mean 0.274 ns before clk_core | `scripts/clock_report.tcl` |
-| transitions | 0.75 ns data, 0.4 ns clock | 0.792 ns data (3 pins), 0.402 ns clock (17 pins), open | `signoff` electrical, `scripts/clock_slew.tcl` |
+| transitions | 0.75 ns data, 0.4 ns clock | no data pin over; 0.402 ns clock (one trunk net), open | `signoff` electrical, `scripts/clock_slew.tcl` |
 | register clock pins | 150 ps at typical | 116 ps | `signoff` clocks |
-| clock trunks | met4 and met5 only, double width | 329 wires on met1 to met3, none single width, open | `scripts/check_trunks.tcl` |
-| routing | no overflow, no DRC marker | 0 overflow, 0 router markers, 89 antenna nets (open) | `signoff` routing, antenna |
+| clock trunks | met4 and met5 only, double width | 345 wires on met1 to met3, none single width, open | `scripts/check_trunks.tcl` |
+| routing | no overflow, no DRC marker, no antenna miss | 0 overflow, 0 router markers, 0 antenna nets | `signoff` routing, antenna |
 | SRAM address pins | 40 ps, the macro's limit | 41 to 42 ps after placement, listed as a macro-pin exception | `signoff/orf.toml` |
 | static IR drop | 3% per rail | 0.23% (4.1 mV) at 92.9 mW | `signoff` power, ir |
 | DRC, LVS | clean | clean | `signoff` drc, lvs |
@@ -79,17 +83,17 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   beside synthesis, floorplan and global placement, then `signoff run --early`
   on the placed database, the floorplan check, the aging-derate check, the
   four-state reset check, the internal checks, scan shift, and the negative
-  test of every own check. `.ci/run` passed in a clean clone of commit 6bb15d4
-  with an empty HOME. It ran at low priority beside a routing run, so its
-  1,573 s are no timing figure; the last measured run took 19 min 42 s (commit
-  2d27c39), before the bench and the flow ran side by side.
+  test of every own check. `.ci/run` passed in a clean clone of commit f40ae21
+  with an empty HOME, in 1,039 s at low priority beside the release run's
+  repair stage.
 - `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`,
   `make cts`, `make route`, `make final`, `make gds` build the stages into
   `build/orf/`. `make views` writes the hand-off views (abstract LEF, a timing
   model per corner, the constraints of each mode, netlist) and `make handoff`
   copies the LEF and Liberty into `views/` and prints the scan-chain table.
-  `make eco` is the repair stage on the extracted routed layout, which the
-  final stage does not take yet. A stage runs again only when the hash of its
+  The repair stage (`make eco`) runs between detailed routing and the final
+  stage: repair on the extracted layout, antennas, and routing of only what it
+  changed, each step in a session of its own. A stage runs again only when the hash of its
   inputs changes. `NUM_THREADS` (default 8) is part of every stage's inputs,
   since results repeat exactly only at a fixed thread count. `PDK_ROOT`
   defaults to `/opt/pdk` and the ORFS install, whose GDS scripts the final
@@ -121,24 +125,23 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
 
 ## Closed and open
 
-Closed: specification, interface and design review record; RTL of every unit at
-full size, frozen at 40a787b; reference model, testbench (12 runs) and standing
-internal checks; constraints by mode; the flow from RTL to GDS with scan chains,
-clock trees sized by load and hand-off views; placement spread over the
-corridor; setup, functional hold, register clock-pin slew, capacitance and
-insertion delay on the routed layout; CI with coverage.
+Closed: specification, interface and design review record (every finding
+closed); RTL of every unit at full size, frozen at 40a787b; reference model,
+testbench (12 runs) and standing internal checks; constraints by mode; the flow
+from RTL to GDS with scan chains, clock trees sized by load, the repair stage
+in the chain and hand-off views; placement spread over the corridor; setup and
+hold in every mode and corner, data transitions, capacitance, antennas,
+register clock-pin slew and insertion delay on the routed layout; the layout
+repeats byte for byte from an empty build; CI with coverage.
 
-Open (each with its figure in `signoff/pending`):
-- 89 antenna nets, 3 data pins over 0.75 ns and hold in shift on the two reset
-  inputs. The repair stage (`make eco`) fixes them on the extracted layout and
-  now routes only what it changed (348 nets in under six minutes), but its
-  route ends with six met1 shorts at three spots that further passes did not
-  clear, so the final stage takes the routed database
-  (runs/2026-12-26-repair-stage.rst).
-- Clock-net slew of 0.402 ns against 0.4 ns on one trunk net that also carries
-  antenna diodes.
+Open (each with its figure, cause and attempts in `signoff/pending`):
+- Clock-net slew of 0.402 ns against 0.4 ns at the slow corner on one trunk
+  net (project check). The driver's transition under 0.259 pF of routed load,
+  where the tree budgets 0.20 pF on placement estimates. Three attempts are in
+  the record "Clock-net slew: three attempts".
 - Trunk layers: the detailed router runs trunk spans on met3 outside their
-  guides (329 wires). Three attempts are in runs/2026-12-26-clock-tree-load.rst.
+  guides (345 wires; project check). Three attempts are in the record
+  "Clock trees sized by load".
 - The SRAM address pins read 41 to 42 ps against the macro's 40 ps, which is
   10% to 90%; no cell arrangement meets it with margin at the slow corner, so
   the pins are a listed macro-pin exception.
@@ -147,5 +150,9 @@ Open (each with its figure in `signoff/pending`):
   in sign-off's bench, gate-level or mutant runs. The six mutant survivors
   stay survivors there.
 - Six mutants survive the default draw. Each changes no output, by the argument
-  in runs/2026-12-26-mutant-survivors.rst, and the bars are met.
-- The release (1.0) waits for SIGNOFF PASS or for the closure's last attempts.
+  in the record "Mutant survivors of the default draw", and the bars are met.
+
+## Release 1.0
+
+Release 1.0 is the commit that follows the release run's sign-off. Its
+verdicts are written here once its runs end.

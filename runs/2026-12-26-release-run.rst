@@ -115,6 +115,28 @@ layout.
      - 92.9 mW, 0.23%
      - 92.9 mW, 0.23% (4.1 mV)
 
+Sign-off at d8cf8f0
+-------------------
+
+With the three stale rows removed and the figures recorded, ``make signoff``
+ran again in the clone at d8cf8f0, beside ``signoff run signoff/orf.toml
+--release -j 6 --out build/signoff/release``. No stage was rebuilt. Both runs of
+the command ended alike:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1257 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS orf: 31 passed; not applicable: frozen, levels, faults
+
+The release run's report says ``release: true``. ``make signoff`` then ran the
+own checks; clock-net slew and trunk layers failed again with the same figures
+as at 0b08a0a, and every other own check passed. The block is released as 1.0
+at d8cf8f0, not signed off, with those two misses listed in
+``signoff/pending``.
+
 The clock-domain crossing path
 ------------------------------
 

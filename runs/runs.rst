@@ -160,8 +160,8 @@ clean checkout.
      - 0 markers, 0 antenna nets, 0 data pins over 0.75 ns; clock slew 0.407 ns with the diodes removed (not kept)
      - 348 nets routed again in 913 s
      - repair stage in sessions, in the chain
-   * - release run, ``make signoff`` from an empty build
-     - bd6db88, f40ae21, 0b08a0a
+   * - release run, ``make signoff`` from an empty build, SIGNOFF PASS at d8cf8f0
+     - bd6db88, f40ae21, 0b08a0a, d8cf8f0
      - GDS, sign-off
      - +0.651
      - 0

@@ -16,20 +16,20 @@ and fill in grey (wires are not drawn): SRAM pairs in two rows, converter
 (orange), register array (blue) and lanes (green) spread along the corridor
 between them.
 
-**Status: not signed off by the project's own bar.** The release run (record
+**Status: not signed off.** The sign-off command gives SIGNOFF PASS, with its
+release bars too, but two of the project's own checks fail, and the block
+counts as signed off only when both pass as well. The release run (record
 "Release run" in runs/) built the block from an empty build folder in a fresh
-clone at 8 threads, from synthesis through detailed routing at commit bd6db88,
-the repair stage and the final stage at f40ae21, and ran
-`make signoff SIGNOFF_ARGS=--record` at 0b08a0a, where stages whose inputs had
-not changed were kept by their content hashes. Every figure below comes from
-that run. The sign-off command passed every check but three, and those three
-(antenna, slack, electrical) failed only because their pending rows no longer
-matched any miss; the rows were removed with the recorded figures in the next
-commit, where the command runs again (see Release below). Two of the project's
-own checks fail and stay listed in `signoff/pending` with figure, cause and
-three attempts each: clock-net slew (0.402 ns against 0.4 ns on one trunk net)
-and trunk layers (345 trunk wires on met1 to met3). Every other own check
-passes.
+clone at 8 threads: synthesis through detailed routing at commit bd6db88, the
+repair stage and the final stage at f40ae21, `make signoff SIGNOFF_ARGS=--record`
+at 0b08a0a, and `make signoff` and `signoff run signoff/orf.toml --release` at
+d8cf8f0, where stages whose inputs had not changed were kept by their content
+hashes. Every figure below comes from that run. At d8cf8f0 the command gave
+SIGNOFF PASS with 31 checks passed (frozen, levels and faults not applicable),
+and `--release` the same. The two own checks that fail stay listed in
+`signoff/pending` with figure, cause and three attempts each: clock-net slew
+(0.402 ns against 0.4 ns on one trunk net) and trunk layers (345 trunk wires on
+met1 to met3). Every other own check passes.
 
 **RTL freeze** is declared at commit 40a787b, the last change to `rtl/`. The
 outline is fixed with it and stands as a limit: die 2594.4 x 1863.2 um
@@ -38,8 +38,13 @@ block (cells, taps and macros over the core, fill left out).
 
 ## Release
 
-Release 1.0 is described under "Release 1.0" at the end of this file, with its
-commit and the verdicts of its runs.
+Release 1.0 is commit d8cf8f0. There `make signoff` in the release run's clone
+gave SIGNOFF PASS from the command and failed on the own checks clock-slew and
+trunks (`make signoff: failed: clock-slew trunks`), and
+`signoff run signoff/orf.toml --release` gave SIGNOFF PASS. The block is
+handed over as built there, not signed off, with both misses listed. The views
+and where each is built are listed in the integration notes in doc/
+("Range-image outlier filter: integration notes", section "Views").
 
 ## Targets and results
 
@@ -151,8 +156,3 @@ Open (each with its figure, cause and attempts in `signoff/pending`):
   stay survivors there.
 - Six mutants survive the default draw. Each changes no output, by the argument
   in the record "Mutant survivors of the default draw", and the bars are met.
-
-## Release 1.0
-
-Release 1.0 is the commit that follows the release run's sign-off. Its
-verdicts are written here once its runs end.

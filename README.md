@@ -88,9 +88,8 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   beside synthesis, floorplan and global placement, then `signoff run --early`
   on the placed database, the floorplan check, the aging-derate check, the
   four-state reset check, the internal checks, scan shift, and the negative
-  test of every own check. `.ci/run` passed in a clean clone of commit f40ae21
-  with an empty HOME, in 1,039 s at low priority beside the release run's
-  repair stage.
+  test of every own check. `.ci/run` passed in a clean clone of commit 0d90c10
+  with an empty HOME in 976 s (16 min 16 s) on an otherwise idle machine.
 - `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`,
   `make cts`, `make route`, `make final`, `make gds` build the stages into
   `build/orf/`. `make views` writes the hand-off views (abstract LEF, a timing

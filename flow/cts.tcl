@@ -20,11 +20,17 @@ set leaf_load 0.090
 set gate_load 0.065
 set trunk_load 0.20
 
+# Trunk groups are cut a little short of the load, because legalising moves
+# their buffers and sinks by up to tens of microns
+set trunk_group_load [expr {0.97 * $trunk_load}]
+
 # Wire capacitance in pF/um, and the length added for detours. Leaf nets
 # route on met1 to met3 among the signals. Trunks run on met4 and met5 at
-# double width, which adds about a tenth to those layers' figure.
+# double width. Their figure is taken from the routed trunks, whose extracted
+# wire capacitance came out at a median 1.23 times the 0.000170 pF/um that
+# the tree assumed before.
 set leaf_wire {0.000180 1.15}
-set trunk_wire {0.000170 1.05}
+set trunk_wire {0.000210 1.05}
 
 # Input capacitance of a master's pin, from the slow library
 set pin_caps [dict create]
@@ -78,14 +84,20 @@ proc partition {points limit wire {anchor {}}} {
   if {[llength $points] <= 1 || $parts <= 1} {
     return [list $points]
   }
+  lassign [split_points $points [expr {($parts / 2) / double($parts)}]] first second
+  return [concat [partition $first $limit $wire $anchor] [partition $second $limit $wire $anchor]]
+}
+
+# Two parts of a group, cut across its longer side, the first holding the
+# given share of the points
+proc split_points {points share} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
-  set cut [expr {max(1, round([llength $sorted] * ($parts / 2) / double($parts)))}]
-  return [concat [partition [lrange $sorted 0 [expr {$cut - 1}]] $limit $wire $anchor] \
-    [partition [lrange $sorted $cut end] $limit $wire $anchor]]
+  set cut [expr {max(1, round([llength $sorted] * $share))}]
+  return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
 }
 
 proc centroid {points} {
@@ -98,6 +110,107 @@ proc place_at {inst x y} {
   set master [$inst getMaster]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
+}
+
+# A column driver stands at its group's height, within the column
+proc column_driver {points column} {
+  lassign $column x lowest highest
+  set y [lindex [centroid $points] 1]
+  return [list $x [expr {min($highest, max($lowest, $y))}]]
+}
+
+# A buffer between a column driver and its group stands on the line to the
+# group's centre, where the driver and the buffer see about the same load
+proc pulled_point {points driver} {
+  lassign $driver driver_x driver_y
+  lassign [centroid $points] x y
+  set line [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  set spread [dbu [wire_length [concat $points [list [list $x $y]]] [lindex $::trunk_wire 1]]]
+  set pins [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 2}]] - [master_pin_cap $::buffer_master A]}]
+  set pin_length [dbu [expr {$pins / [tcl::mathop::* {*}$::trunk_wire]}]]
+  set fraction [expr {max(0.0, min(1.0, ($line + $spread + $pin_length) / 2.0 / max($line, 1)))}]
+  return [list [expr {round($driver_x + $fraction * ($x - $driver_x))}] \
+    [expr {round($driver_y + $fraction * ($y - $driver_y))}]]
+}
+
+# Groups below the column, each cut until it fits one driver at its height
+proc column_groups {points column} {
+  if {[llength $points] == 1 || [load_of $points $::trunk_wire [column_driver $points $column]] <= $::trunk_load} {
+    return [list $points]
+  }
+  lassign [split_points $points 0.5] first second
+  return [concat [column_groups $first $column] [column_groups $second $column]]
+}
+
+# Groups for a trunk level between the column and its sinks. Each buffer
+# stands at its pulled point rather than at its group's centre, so that far
+# groups come within reach of the column.
+proc pulled_groups {points column} {
+  set driver [column_driver $points $column]
+  set point [pulled_point $points $driver]
+  set input [list {*}$point [master_pin_cap $::buffer_master A] {}]
+  if {[llength $points] == 1 || ([load_of $points $::trunk_wire $point] <= $::trunk_load
+      && [load_of [list $input] $::trunk_wire $driver] <= $::trunk_load)} {
+    return [list $points]
+  }
+  lassign [split_points $points 0.5] first second
+  return [concat [pulled_groups $first $column] [pulled_groups $second $column]]
+}
+
+# A far buffer is moved from its group's centre towards the mouth as far as
+# its own load allows, and no nearer than half a driver's reach. That length
+# is then spared on the lines from the column, which the root limits.
+proc pull_towards {inputs target} {
+  lassign $target target_x target_y
+  set reach [dbu [expr {($::trunk_load - [master_pin_cap $::buffer_master A]) / [tcl::mathop::* {*}$::trunk_wire] / 2.0}]]
+  set limit [expr {0.95 * $::trunk_load}]
+  set moved 0
+  foreach input $inputs {
+    set inst [$input getInst]
+    set net [[$inst findITerm X] getNet]
+    set points [sink_points [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    lassign [center $input] x y
+    set distance [expr {abs($target_x - $x) + abs($target_y - $y)}]
+    if {$distance <= $reach} {
+      continue
+    }
+    set most [expr {1.0 - double($reach) / $distance}]
+    set low 0.0
+    set high $most
+    foreach step {1 2 3 4 5 6 7 8} {
+      set fraction [expr {($low + $high) / 2}]
+      set point [list [expr {round($x + $fraction * ($target_x - $x))}] [expr {round($y + $fraction * ($target_y - $y))}]]
+      if {[load_of $points $::trunk_wire $point] <= $limit} {
+        set low $fraction
+      } else {
+        set high $fraction
+      }
+    }
+    if {$low > 0.0} {
+      place_at $inst [expr {round($x + $low * ($target_x - $x))}] [expr {round($y + $low * ($target_y - $y))}]
+      incr moved
+    }
+  }
+  return $moved
+}
+
+# Heights of the column drivers, in the order of their groups
+proc column_heights {groups column step} {
+  lassign $column x lowest highest
+  set heights [lmap group $groups {lindex [column_driver $group $column] 1}]
+  set order [lsort -integer -indices $heights]
+  set placed [dict create]
+  set previous [expr {$lowest - $step}]
+  foreach position $order {
+    set previous [expr {max([lindex $heights $position], $previous + $step)}]
+    dict set placed $position $previous
+  }
+  set next [expr {$highest + $step}]
+  foreach position [lreverse $order] {
+    set next [expr {min([dict get $placed $position], $next - $step)}]
+    dict set placed $position $next
+  }
+  return [lmap position [lsort -integer [dict keys $placed]] {dict get $placed $position}]
 }
 
 # The net takes a name of its own, because a SPEF name map that gives a net
@@ -225,93 +338,141 @@ foreach clock {clk_core clk_cfg} {
   # The first trunk level drives the free leaves and the macro buffers, and
   # the gates join the sinks of the second
   if {[llength $sinks]} {
-    set sinks [add_level clock_trunk_1_$clock $port_net $sinks $trunk_load $trunk_wire]
+    set sinks [add_level clock_trunk_1_$clock $port_net $sinks $trunk_group_load $trunk_wire]
     puts "$clock: trunk level 1 with [llength $sinks] buffers"
   }
   lappend sinks {*}$gate_inputs
 
-  # Trunk levels until the groups fit drivers at the mouth, where the trunk
-  # channel above the pin meets the corridor. A clock whose registers sit
-  # above the corridor has its mouth at their height. The root below the pin
-  # drives the channel and the mouth drivers, or the sinks themselves when
-  # they fit its load.
+  # Trunk levels until the sinks fit the root or a column of drivers below
+  # the mouth, where the trunk channel above the pin meets the corridor. A
+  # clock whose registers sit above the corridor has its mouth at their
+  # height. The mouth drivers stand in the column, each near its group's
+  # height and at least one met5 strap pitch from the next, so that the root
+  # runs down the column on met4 and every trunk leaves along the corridor in
+  # its own met5 tiles. A met5 routing tile holds one trunk at double width
+  # and spacing, and trunks that all left from the mouth overflowed there.
   set pin [[$block findBTerm $clock] getBBox]
   set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set root_y [expr {[$core yMax] - [dbu 4.0]}]
+  set root_point [list $pin_x $root_y]
   set sink_y [lindex [centroid [sink_points $sinks]] 1]
   set mouth_y [expr {min($root_y, max($corridor_top, $sink_y))}]
-  set channel_load [expr {[lindex $trunk_wire 0] * [um [expr {$root_y - $mouth_y}]]}]
-  set mouth_limit [expr {int(($trunk_load - $channel_load) / [master_pin_cap $buffer_master A])}]
+  set step [dbu $met5_pitch]
+  set driver_pin [master_pin_cap $buffer_master A]
   set level 1
   while {1} {
     set points [sink_points $sinks]
-    if {[load_of $points $trunk_wire [list $pin_x $root_y]] <= $trunk_load} {
-      set mouths $sinks
+    set column {}
+    if {[load_of $points $trunk_wire $root_point] <= $trunk_load} {
       break
     }
-    set groups [partition $points $trunk_load $trunk_wire [list $pin_x $mouth_y]]
-    if {[llength $groups] <= $mouth_limit} {
-      # The mouth drivers stand in a column below the mouth, each at its
-      # group's height and at least one met5 strap pitch from the next, so
-      # that the root runs down the column on met4 and every trunk leaves
-      # along the corridor in its own met5 tiles. A met5 routing tile holds
-      # one trunk at double width and spacing, and trunks that all left from
-      # the mouth overflowed there.
-      set heights [lmap group $groups {lindex [centroid $group] 1}]
-      set order [lsort -integer -indices $heights]
-      set step [dbu $met5_pitch]
+
+    # The column drives the sinks, or else a level of buffers pulled towards
+    # it. The root drives the channel down to the mouth and the met4 run down
+    # the column as well as the drivers' pins, so a column too long for the
+    # root is shortened from below and its groups are formed again.
+    foreach pulled {0 1} {
       set lowest [expr {$corridor_bottom + [dbu 5.0]}]
       set highest [expr {max($lowest, $mouth_y - [dbu 5.0])}]
-      set driver_y [dict create]
-      set previous [expr {$lowest - $step}]
-      foreach position $order {
-        set y [expr {min($highest, max($lowest, [lindex $heights $position]))}]
-        set previous [expr {max($y, $previous + $step)}]
-        dict set driver_y $position $previous
-      }
-      set next [expr {$highest + $step}]
-      foreach position [lreverse $order] {
-        set next [expr {min([dict get $driver_y $position], $next - $step)}]
-        dict set driver_y $position $next
-      }
-      set mouths {}
-      set index 0
-      foreach position $order {
-        set group [lindex $groups $position]
-        set group_y [dict get $driver_y $position]
-        set load [load_of $group $trunk_wire [list $pin_x $group_y]]
-        set group_sinks [lmap point $group {lindex $point 3}]
-
-        # A group too far from the mouth for one buffer gets a repeater on
-        # the way, where the line from the mouth and the rest share the load.
-        # A repeater costs a whole stage, so a group a little over the load
-        # is driven from the mouth, at some 0.37 ns of slew.
-        if {$load > 1.2 * $trunk_load} {
-          lassign [centroid $group] x y
-          set line [expr {abs($x - $pin_x) + abs($y - $group_y)}]
-          set spread [dbu [wire_length [concat $group [list [list $x $y]]] [lindex $trunk_wire 1]]]
-          set fraction [expr {min(1.0, ($line + $spread) / 2.0 / max($line, 1))}]
-          set group_sinks [list [add_buffer $buffer_master clock_repeater_[expr {$index + 1}]_$clock $port_net $group_sinks \
-            [expr {round($pin_x + $fraction * ($x - $pin_x))}] [expr {round($group_y + $fraction * ($y - $group_y))}]]]
-          puts [format "%s: repeater for a group %.0f um from its driver, %.3f pF from there" $clock [um $line] $load]
+      while {1} {
+        set column [list $pin_x $lowest $highest]
+        set items $points
+        if {$pulled} {
+          set pulled_sinks [pulled_groups $points $column]
+          set items {}
+          foreach group $pulled_sinks {
+            set point [pulled_point $group [column_driver $group $column]]
+            lappend items [list {*}$point $driver_pin [llength $items]]
+          }
         }
-        lappend mouths [add_buffer $buffer_master clock_mouth_[incr index]_$clock $port_net $group_sinks \
-          $pin_x [expr {round($group_y)}]]
+        set groups [column_groups $items $column]
+        set heights [column_heights $groups $column $step]
+        set drivers [lmap y $heights {list $pin_x $y $driver_pin {}}]
+        set root_load [load_of $drivers $trunk_wire $root_point]
+        if {$root_load <= $trunk_load} {
+          break
+        }
+        set reach [expr {($trunk_load - [llength $drivers] * $driver_pin) / [tcl::mathop::* {*}$trunk_wire]}]
+        set raised [expr {$root_y - [dbu $reach]}]
+        puts [format "%s: %d column drivers%s down to y %.0f um give the root %.3f pF" $clock [llength $drivers] \
+          [expr {$pulled ? " over [llength $items] pulled buffers" : ""}] [um [tcl::mathfunc::min {*}$heights]] $root_load]
+        if {$raised <= $lowest || $raised + ([llength $drivers] - 1) * $step > $highest} {
+          set column {}
+          break
+        }
+        set lowest $raised
       }
+      if {[llength $column]} {
+        break
+      }
+    }
+    if {[llength $column]} {
       break
     }
+
     set count [llength $sinks]
-    set sinks [add_level clock_trunk_[incr level]_$clock $port_net $sinks $trunk_load $trunk_wire]
-    puts "$clock: trunk level $level with [llength $sinks] buffers"
+    set sinks [add_level clock_trunk_[incr level]_$clock $port_net $sinks $trunk_group_load $trunk_wire]
+    set moved [pull_towards $sinks [list $pin_x $mouth_y]]
+    puts "$clock: trunk level $level with [llength $sinks] buffers, $moved moved towards the mouth"
     if {[llength $sinks] >= $count} {
       error "$clock: trunk level $level does not reduce $count sinks"
     }
   }
+
+  # Column drivers from the bottom up. A driver that would feed a single
+  # pulled buffer drives that buffer's sinks itself where they fit its load.
+  set mouths $sinks
+  if {[llength $column]} {
+    set mouths {}
+    set index 0
+    set pulled_count 0
+    foreach position [lsort -integer -indices $heights] {
+      set group [lindex $groups $position]
+      set driver [list $pin_x [lindex $heights $position]]
+      set driven [lmap point $group {lindex $point 3}]
+      if {$pulled} {
+        set driven {}
+        foreach point $group {
+          set pulled_group [lindex $pulled_sinks [lindex $point 3]]
+          set pulled_inputs [lmap sink $pulled_group {lindex $sink 3}]
+          if {[llength $group] == 1 && [load_of $pulled_group $trunk_wire $driver] <= $trunk_load} {
+            set driven $pulled_inputs
+            continue
+          }
+          lappend driven [add_buffer $buffer_master clock_trunk_[expr {$level + 1}]_${clock}_[incr pulled_count] \
+            $port_net $pulled_inputs {*}[lrange $point 0 1]]
+        }
+      }
+      lappend mouths [add_buffer $buffer_master clock_mouth_[incr index]_$clock $port_net $driven {*}$driver]
+    }
+    puts [format "%s: column of %d drivers from y %.0f to %.0f um%s" $clock [llength $mouths] \
+      [um [tcl::mathfunc::min {*}$heights]] [um [tcl::mathfunc::max {*}$heights]] \
+      [expr {$pulled ? ", trunk level [expr {$level + 1}] with $pulled_count buffers pulled towards it" : ""}]]
+  }
   puts "$clock: [llength $mouths] drivers below the root"
-  add_buffer $buffer_master clock_root_$clock $port_net $mouths $pin_x $root_y
+  add_buffer $buffer_master clock_root_$clock $port_net $mouths {*}$root_point
 }
 detailed_placement
 check_placement
+
+# Trunk driver loads
+foreach net [trunk_nets] {
+  set driver {}
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {$driver eq "" || [[$driver getInst] getMaster] ne $buffer_master} {
+    continue
+  }
+  set load [load_of [sink_points $inputs] $trunk_wire [center $driver]]
+  puts [format "load %-30s %3d sinks %.3f pF of %.3f pF%s" [[$driver getInst] getName] [llength $inputs] \
+    $load $trunk_load [expr {$load > $trunk_load ? ", over" : ""}]]
+}
 
 # Port budgets follow the tree from here on
 set ::clock_tree_built 1

@@ -1,6 +1,6 @@
 # Clock trees, routing, the final views and the clock checks of the level orf.
 # OpenROAD reads its standard input once the script ends, so it gets none.
-.PHONY: cts route eco final gds clock-checks clock-negative-tests signoff views handoff \
+.PHONY: cts trunks route eco final gds clock-checks clock-negative-tests signoff views handoff \
   check-views views-negative-tests pin-table clock-insertion
 
 BACKEND := flow/corners.tcl $(COMMON)
@@ -27,8 +27,27 @@ $(BUILD)/route/global.sha256: $(BUILD)/cts/cts.odb $(BUILD)/views/sram.lef FORCE
 $(BUILD)/route/global.odb: $(BUILD)/route/global.sha256
 	$(call run,$(OPENROAD) flow/global_route.tcl < /dev/null,global_route)
 
-$(BUILD)/route/detailed.sha256: $(BUILD)/route/global.odb FORCE
-	$(call stamp,$< flow/detailed_route.tcl $(BACKEND),$(THREADS))
+# Clock trunks routed alone on met4 and met5 (flow/trunk_route.tcl), the
+# trunk check on them, and the tree's slew and insertion with the trunks
+# extracted and every other net estimated from placement
+TRUNK_CHECK := CHECK_DB=$(BUILD)/trunks/trunks.odb CHECK_SPEF_DIR=$(BUILD)/trunks CHECK_ESTIMATES_BENEATH=1
+
+$(BUILD)/trunks/inputs.sha256: $(BUILD)/route/global.odb FORCE
+	$(call stamp,$< flow/trunk_route.tcl flow/trunk_hold.tcl $(BACKEND),$(THREADS))
+
+$(BUILD)/trunks/trunks.odb: $(BUILD)/trunks/inputs.sha256
+	$(call run,$(OPENROAD) flow/trunk_route.tcl < /dev/null,trunk_route)
+	@CHECK_DB=$@ $(OPENROAD) scripts/check_trunks.tcl < /dev/null > $(@D)/check_trunks.rpt 2>&1 \
+	  || { tail -n 20 $(@D)/check_trunks.rpt; exit 1; }
+	@tail -n 7 $(@D)/check_trunks.rpt
+	@for script in clock_report clock_slew; do \
+	  $(TRUNK_CHECK) $(OPENROAD) scripts/$$script.tcl < /dev/null > $(@D)/$$script.rpt 2>&1 \
+	    || echo "trunks: scripts/$$script.tcl fails on the trunk stage, see $(@D)/$$script.rpt"; \
+	  grep -E '^(FAIL|clk_|slew|clock_)' $(@D)/$$script.rpt; \
+	done
+
+$(BUILD)/route/detailed.sha256: $(BUILD)/trunks/trunks.odb FORCE
+	$(call stamp,$< flow/detailed_route.tcl flow/trunk_hold.tcl $(BACKEND),$(THREADS))
 
 $(BUILD)/route/detailed.odb: $(BUILD)/route/detailed.sha256
 	$(call run,$(OPENROAD) flow/detailed_route.tcl < /dev/null,detailed_route)
@@ -45,7 +64,7 @@ $(BUILD)/eco/routed_slow.spef: $(BUILD)/eco/extract.sha256
 	$(call run,EXTRACT_STAGE=routed $(OPENROAD) flow/extract.tcl < /dev/null,extract)
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/eco/routed_slow.spef FORCE
-	$(call stamp,$(BUILD)/route/detailed.odb $< $(BUILD)/eco/routed_fast.spef flow/eco.tcl $(BACKEND) $(FUNC_SDC) $(SHIFT_SDC),$(THREADS))
+	$(call stamp,$(BUILD)/route/detailed.odb $< $(BUILD)/eco/routed_fast.spef flow/eco.tcl flow/trunk_hold.tcl $(BACKEND) $(FUNC_SDC) $(SHIFT_SDC),$(THREADS))
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha256
 	$(call run,SHIFT_SDC_FILE=$(SHIFT_SDC) $(OPENROAD) flow/eco.tcl < /dev/null,eco)
@@ -61,6 +80,7 @@ $(BUILD)/final/orf.odb $(BUILD)/final/orf.gds &: $(BUILD)/final/inputs.sha256
 	$(call run,$(OPENROAD) flow/finish.tcl < /dev/null,finish)
 
 cts: $(BUILD)/cts/cts.odb
+trunks: $(BUILD)/trunks/trunks.odb
 route: $(BUILD)/route/detailed.odb
 eco: $(BUILD)/eco/eco.odb $(BUILD)/eco/eco.rpt
 final: $(FINAL_DB)

@@ -481,7 +481,10 @@ estimate_parasitics -placement
 
 # clk_cfg has the shorter tree. Small buffers between its pin and its root
 # bring its mean arrival to that of clk_core, within half a buffer delay.
-# They sit ahead of the root, so that the root still drives the trunk.
+# They sit ahead of the root, so that the root still drives the trunk, in a
+# column below it at 10 um. Packed side by side, their short nets could not
+# all take met4 at double width and spacing among the pin holes.
+set balance_pitch 10.0
 set balance_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 set root [$block findInst clock_root_clk_cfg]
 set step 0.0
@@ -491,7 +494,8 @@ while {$gap > $step / 2 && $balance_stages < 16} {
   incr balance_stages
   set net [[$block findBTerm clk_cfg] getNet]
   lassign [center [$root findITerm A]] x y
-  add_buffer $balance_master clock_balance_${balance_stages}_clk_cfg $net [$net getITerms] $x [expr {$y - [dbu 2.72]}]
+  add_buffer $balance_master clock_balance_${balance_stages}_clk_cfg $net [$net getITerms] $x \
+    [expr {$y - [dbu [expr {$balance_stages * $balance_pitch}]]}]
   detailed_placement
   estimate_parasitics -placement
   set previous $gap

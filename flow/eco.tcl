@@ -19,6 +19,7 @@
 #   rework    antenna, transition and load repair of what the round's routes
 #             still miss, legalised and globally routed
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/trunk_hold.tcl
 set out $build/eco
 file mkdir $out
 set eco_script [info script]
@@ -112,10 +113,12 @@ proc clear_conflicts {report} {
 }
 
 # The wires of every net named in a marker with at least the given number of
-# sources go, so that the next route takes those nets again
+# sources go, so that the next route takes those nets again. Clock trunks
+# keep theirs, since only the trunk stage routes them on met4 and met5.
 proc clear_marker_nets {report least} {
   set block [ord::get_db_block]
   set nets [dict create]
+  set trunks [lmap net [trunk_nets] {$net getName}]
   foreach marker [new_markers $report] {
     set names [lindex $marker 3]
     if {[llength $names] < $least} {
@@ -126,7 +129,7 @@ proc clear_marker_nets {report least} {
         continue
       }
       set net [$block findNet [string range $source 4 end]]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && [$net getName] ni $trunks} {
         dict set nets [$net getName] $net
       }
     }
@@ -182,7 +185,11 @@ proc unroute_touched {before round} {
   set block [ord::get_db_block]
   set start [clock seconds]
   set destroyed 0
+  set trunks [lmap net [trunk_nets] {$net getName}]
   foreach name [changed_nets $before] {
+    if {$name in $trunks} {
+      error "eco: repair changed the pins of clock trunk $name, which only the trunk stage routes"
+    }
     set net [$block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -423,7 +430,13 @@ switch $step {
     lassign $step_args database routed round pass
     read_db $database
     read_baseline
+    set held [hold_special [trunk_nets]]
+    set keepouts [spacing_keepouts $held]
     route_detailed $round $pass
+    foreach obstruction $keepouts {
+      odb::dbObstruction_destroy $obstruction
+    }
+    release_special $held
     set markers [marker_count $out/drc.rpt]
     if {$markers > 0 && $pass < 4} {
       # The nets named in the markers are routed again in a fresh session

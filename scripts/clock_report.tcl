@@ -15,9 +15,13 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
 set ::clock_tree_built 1
 read_sdc $project_dir/constraints/func.sdc
 # Parasitics of one corner for the clock checks: the extracted SPEF from
-# CHECK_SPEF_DIR, or else the flow's estimates, which the checks name
+# CHECK_SPEF_DIR, or else the flow's estimates, which the checks name. With
+# CHECK_ESTIMATES_BENEATH=1 the SPEF covers the nets routed so far (the
+# trunk stage's) and the estimates every other net.
 proc read_parasitics {corner} {
-  if {[info exists ::env(CHECK_SPEF_DIR)] && $::env(CHECK_SPEF_DIR) ne ""} {
+  set extracted [expr {[info exists ::env(CHECK_SPEF_DIR)] && $::env(CHECK_SPEF_DIR) ne ""}]
+  set beneath [expr {[info exists ::env(CHECK_ESTIMATES_BENEATH)] && $::env(CHECK_ESTIMATES_BENEATH) eq "1"}]
+  if {$extracted && !$beneath} {
     read_spef $::env(CHECK_SPEF_DIR)/orf_$corner.spef
     puts "parasitics: extracted, $::env(CHECK_SPEF_DIR)/orf_$corner.spef"
     return
@@ -32,7 +36,7 @@ proc read_parasitics {corner} {
   set_wire_rc -signal -layers {met2 met3}
   set_wire_rc -clock -layers {met4 met5}
   set routed 0
-  foreach net [[ord::get_db_block] getNets] {
+  foreach net [expr {$beneath ? {} : [[ord::get_db_block] getNets]}] {
     if {[llength [$net getGuides]]} {
       set routed 1
       break
@@ -44,6 +48,10 @@ proc read_parasitics {corner} {
   } else {
     estimate_parasitics -placement
     puts "parasitics: estimated at $corner from placement, clock nets as met4 and met5 wire"
+  }
+  if {$extracted} {
+    read_spef $::env(CHECK_SPEF_DIR)/orf_$corner.spef
+    puts "parasitics: extracted where routed, $::env(CHECK_SPEF_DIR)/orf_$corner.spef"
   }
 }
 

@@ -292,11 +292,30 @@ proc electrical_misses {report} {
   return [regexp -all {\(VIOLATED\)} [read_file $report]]
 }
 
-# Markers of the router's check of the routed database, for new_markers
+# Markers of the router's check of the routed database, for new_markers. A
+# marker between a clock trunk and another net is not counted with them: the
+# full route holds the trunks, and on the first layout with held trunks it
+# left two met1 spacing markers of that kind, so the other net is routed
+# again here.
 proc read_baseline {} {
   set ::baseline_markers [dict create]
+  set trunks [lmap net [trunk_nets] {$net getName}]
   foreach marker [read_markers $::out/baseline.rpt] {
-    dict set ::baseline_markers [lrange $marker 0 2] 1
+    set trunk 0
+    set other 0
+    foreach source [lindex $marker 3] {
+      if {![string match net:* $source]} {
+        continue
+      }
+      if {[string range $source 4 end] in $trunks} {
+        incr trunk
+      } else {
+        incr other
+      }
+    }
+    if {$trunk == 0 || $other == 0} {
+      dict set ::baseline_markers [lrange $marker 0 2] 1
+    }
   }
 }
 

@@ -242,13 +242,16 @@ proc route_globally {round} {
   return $unrouted
 }
 
-# Detailed routing of the nets that have guides, those without wires
+# Detailed routing of the nets that have guides, those without wires. Pin
+# access is found before the trunks are held as special nets: the router's
+# own pin access wrote its points back onto the held trunks' pins and
+# crashed (dbITerm::setAccessPoint).
 proc route_detailed {round pass} {
   global out drt_iterations
   set start [clock seconds]
   set_routing_layers -signal met1-met5 -clock met4-met5
   file delete -force $out/drc.rpt
-  detailed_route -output_drc $out/drc.rpt -verbose 1 -droute_end_iter $drt_iterations
+  detailed_route -no_pin_access -output_drc $out/drc.rpt -verbose 1 -droute_end_iter $drt_iterations
   file copy -force $out/drc.rpt $out/drc_${round}_$pass.rpt
   puts "eco: round $round, pass $pass, detailed route in [elapsed $start],\
     [marker_count $out/drc.rpt] markers"
@@ -449,6 +452,7 @@ switch $step {
     lassign $step_args database routed round pass
     read_db $database
     read_baseline
+    pin_access
     set held [hold_special [trunk_nets]]
     set keepouts [spacing_keepouts $held]
     route_detailed $round $pass

@@ -26,6 +26,7 @@ set group_margin 30.0
 set lower_layers {met1 met2 met3}
 set antenna_rounds 3
 set antenna_margin 0.7
+set pin_keepout 0.2
 set route_sessions 20
 
 proc elapsed {start} {
@@ -131,6 +132,51 @@ proc pin_holes_of {boxes} {
     lappend holes [list $x1 [expr {[$box yMin] - $margin}] $x2 [expr {[$box yMax] + $margin}]]
   }
   return $holes
+}
+
+# Met1 over the pins of other nets inside the holes, so that no trunk runs
+# over a pin that its own net must still reach. A trunk's met1 over the SCE
+# pin of its own clock gate left that pin without access, and the full route
+# ended with a met1 spacing marker there.
+proc pin_keepouts {holes} {
+  set bin [dbu 20.0]
+  set bloat [dbu $::pin_keepout]
+  set bins [dict create]
+  foreach hole $holes {
+    lassign $hole x1 y1 x2 y2
+    for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+      for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+        dict lappend bins $bx,$by $hole
+      }
+    }
+  }
+  set trunks [trunk_nets]
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer met1]
+  set obstructions {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || $net in $trunks} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set key [expr {([$pin xMin] + [$pin xMax]) / 2 / $bin}],[expr {([$pin yMin] + [$pin yMax]) / 2 / $bin}]
+      if {![dict exists $bins $key]} {
+        continue
+      }
+      foreach hole [dict get $bins $key] {
+        lassign $hole x1 y1 x2 y2
+        if {[$pin xMin] < $x2 && [$pin xMax] > $x1 && [$pin yMin] < $y2 && [$pin yMax] > $y1} {
+          lappend obstructions [odb::dbObstruction_create $block $layer [expr {[$pin xMin] - $bloat}] \
+            [expr {[$pin yMin] - $bloat}] [expr {[$pin xMax] + $bloat}] [expr {[$pin yMax] + $bloat}]]
+          break
+        }
+      }
+    }
+  }
+  puts "trunks: met1 kept off [llength $obstructions] pins of other nets in the holes"
+  return $obstructions
 }
 
 # The die less the holes, as rectangles: horizontal slabs between hole
@@ -411,7 +457,8 @@ switch $step {
     # are held as special wiring (flow/trunk_hold.tcl), which the blockages
     # may cover.
     set routed_nets [lmap net [trunk_nets] {expr {[$net getWire] ne "NULL" ? $net : [continue]}}]
-    set obstructions [block_lower_layers [pin_holes $group]]
+    set holes [pin_holes $group]
+    set obstructions [concat [block_lower_layers $holes] [pin_keepouts $holes]]
     set held [hold_special $routed_nets]
     file delete -force $out/drc.rpt
     detailed_route -no_pin_access -output_drc $out/drc.rpt -verbose 1

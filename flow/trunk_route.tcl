@@ -26,7 +26,7 @@ set group_margin 30.0
 set lower_layers {met1 met2 met3}
 set antenna_rounds 3
 set antenna_margin 0.7
-set pin_keepout 0.2
+set access_pad {0.29 0.23}
 set route_sessions 20
 
 proc elapsed {start} {
@@ -134,13 +134,15 @@ proc pin_holes_of {boxes} {
   return $holes
 }
 
-# Met1 over the pins of other nets inside the holes, so that no trunk runs
-# over a pin that its own net must still reach. A trunk's met1 over the SCE
-# pin of its own clock gate left that pin without access, and the full route
-# ended with a met1 spacing marker there.
+# Met1 kept free over the access points of other nets' pins inside the
+# holes, as large as the met1 pad of the li1 via, so that no trunk covers a
+# pin that its own net must still reach. A trunk's met1 over the SCE pin of
+# its own clock gate left that pin without access, and the full route ended
+# with a met1 spacing marker there. Blocking whole pins with 0.2 um around
+# them shorted with the trunks' own pads beside them.
 proc pin_keepouts {holes} {
   set bin [dbu 20.0]
-  set bloat [dbu $::pin_keepout]
+  lassign [lmap size $::access_pad {dbu [expr {$size / 2.0}]}] pad_x pad_y
   set bins [dict create]
   foreach hole $holes {
     lassign $hole x1 y1 x2 y2
@@ -168,14 +170,17 @@ proc pin_keepouts {holes} {
       foreach hole [dict get $bins $key] {
         lassign $hole x1 y1 x2 y2
         if {[$pin xMin] < $x2 && [$pin xMax] > $x1 && [$pin yMin] < $y2 && [$pin yMax] > $y1} {
-          lappend obstructions [odb::dbObstruction_create $block $layer [expr {[$pin xMin] - $bloat}] \
-            [expr {[$pin yMin] - $bloat}] [expr {[$pin xMax] + $bloat}] [expr {[$pin yMax] + $bloat}]]
+          foreach point [$iterm getPrefAccessPoints] {
+            lassign [$point getPoint] x y
+            lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x - $pad_x}] \
+              [expr {$y - $pad_y}] [expr {$x + $pad_x}] [expr {$y + $pad_y}]]
+          }
           break
         }
       }
     }
   }
-  puts "trunks: met1 kept off [llength $obstructions] pins of other nets in the holes"
+  puts "trunks: met1 kept free at [llength $obstructions] access points of other nets in the holes"
   return $obstructions
 }
 

@@ -26,7 +26,7 @@ set group_margin 30.0
 set lower_layers {met1 met2 met3}
 set antenna_rounds 3
 set antenna_margin 0.7
-set access_pad {0.29 0.23}
+set access_pad {0.49 0.43}
 set route_sessions 20
 
 proc elapsed {start} {
@@ -135,11 +135,12 @@ proc pin_holes_of {boxes} {
 }
 
 # Met1 kept free over the access points of other nets' pins inside the
-# holes, as large as the met1 pad of the li1 via, so that no trunk covers a
-# pin that its own net must still reach. A trunk's met1 over the SCE pin of
-# its own clock gate left that pin without access, and the full route ended
-# with a met1 spacing marker there. Blocking whole pins with 0.2 um around
-# them shorted with the trunks' own pads beside them.
+# holes, the met1 pad of the li1 via and 0.1 um around it, so that no trunk
+# covers a pin that its own net must still reach. A trunk's met1 0.155 um
+# from the pad on the SCE pin of its own clock gate left a met1 spacing
+# marker there to the end of the full route. Blocking whole pins with
+# 0.2 um around them shorted with the trunks' own pads beside them. An
+# access point is kept relative to its instance's lower left corner.
 proc pin_keepouts {holes} {
   set bin [dbu 20.0]
   lassign [lmap size $::access_pad {dbu [expr {$size / 2.0}]}] pad_x pad_y
@@ -170,8 +171,11 @@ proc pin_keepouts {holes} {
       foreach hole [dict get $bins $key] {
         lassign $hole x1 y1 x2 y2
         if {[$pin xMin] < $x2 && [$pin xMax] > $x1 && [$pin yMin] < $y2 && [$pin yMax] > $y1} {
+          lassign [$inst getLocation] origin_x origin_y
           foreach point [$iterm getPrefAccessPoints] {
             lassign [$point getPoint] x y
+            set x [expr {$origin_x + $x}]
+            set y [expr {$origin_y + $y}]
             lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x - $pad_x}] \
               [expr {$y - $pad_y}] [expr {$x + $pad_x}] [expr {$y + $pad_y}]]
           }

@@ -435,6 +435,7 @@ switch $step {
     # and the global route's guides, which the trunk rounds take off the
     # other nets
     lassign $step_args database
+    file delete -force $out/together.txt
     open_step $build/route/global.odb
     write_guides $out/global.guide
     pin_access
@@ -450,6 +451,10 @@ switch $step {
     set nets [unrouted_trunks]
     set groups [trunk_groups $nets]
     set group [expr {$scope eq "all" ? $nets : [lindex $groups 0]}]
+    if {[file exists $out/together.txt]} {
+      set group [lmap name [split [string trim [read_file $out/together.txt]] \n] {$block findNet $name}]
+      file delete $out/together.txt
+    }
     puts "trunks: [llength $nets] nets without wires in [llength $groups] groups, [llength $group] routed now"
     set start [clock seconds]
     foreach net [$block getNets] {
@@ -500,14 +505,46 @@ switch $step {
     }
     file copy -force $out/drc.rpt [file rootname $routed].drc.rpt
     puts "trunks: [llength $group] nets routed in [elapsed $start], $markers markers, $held_markers on held wires only"
-    if {$markers > 0} {
+    if {$markers > 0 && $scope eq "all"} {
       error "trunks: the trunk route left $markers markers, listed in [file rootname $routed].drc.rpt"
+    }
+
+    # A marker between a net of the group and a held trunk: both lose their
+    # wires and the next session routes them together. In the column below
+    # the root, a second-level trunk alone could not keep its spacing to the
+    # held root on met4.
+    if {$markers > 0} {
+      set together [dict create]
+      set trunks [trunk_nets]
+      foreach marker [read_markers $out/drc.rpt] {
+        foreach source [lindex $marker 3] {
+          set net [$block findNet [string range $source 4 end]]
+          if {[string match net:* $source] && $net ne "NULL" && $net in $trunks} {
+            dict set together [$net getName] $net
+          }
+        }
+      }
+      if {[dict size $together] == 0} {
+        error "trunks: the trunk route left $markers markers against the blockages, listed in [file rootname $routed].drc.rpt"
+      }
+      dict for {name net} $together {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      set file [open $out/together.txt w]
+      puts $file [join [dict keys $together] \n]
+      close $file
+      puts "trunks: [join [dict keys $together]] routed again together"
     }
 
     # Nets that ran through another net's hole lose their wires and go to a
     # later session, where that hole is closed
     set stray_nets 0
     foreach net $group {
+      if {[$net getWire] eq "NULL"} {
+        continue
+      }
       set stray [stray_wires $net]
       if {[llength $stray] > 0} {
         puts "trunks: [$net getName] has [llength $stray] wires on met1 to met3 beyond its pins, routed again: [lindex $stray 0]"

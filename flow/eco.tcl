@@ -452,6 +452,7 @@ switch $step {
     lassign $step_args database routed round pass
     read_db $database
     read_baseline
+    set_routing_layers -signal met1-met5 -clock met4-met5
     pin_access
     set held [hold_special [trunk_nets]]
     set keepouts [spacing_keepouts $held]

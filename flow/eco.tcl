@@ -460,6 +460,16 @@ switch $step {
     foreach obstruction $keepouts {
       odb::dbObstruction_destroy $obstruction
     }
+
+    # With pin access found in this session the router gave the held clock
+    # port net a wire of its own at its pin. The held wire already joins the
+    # pin, so that wire is dropped before the held one goes back.
+    foreach {net wire shapes} $held {
+      if {[$net getWire] ne "NULL"} {
+        puts "eco: round $round, pass $pass, the router's wire of [llength [wire_shapes [$net getWire]]] shapes on held trunk [$net getName] dropped"
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
     release_special $held
     set markers [marker_count $out/drc.rpt]
     if {$markers > 0 && $pass < 4} {

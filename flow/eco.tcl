@@ -462,11 +462,14 @@ switch $step {
     }
 
     # With pin access found in this session the router gave the held clock
-    # port net a wire of its own at its pin. The held wire already joins the
-    # pin, so that wire is dropped before the held one goes back.
+    # port net a wire of its own. The held wire already joins every pin of
+    # the net, so that wire is dropped before the held one goes back.
     foreach {net wire shapes} $held {
       if {[$net getWire] ne "NULL"} {
-        puts "eco: round $round, pass $pass, the router's wire of [llength [wire_shapes [$net getWire]]] shapes on held trunk [$net getName] dropped"
+        set box [[$net getWire] getBBox]
+        puts [format "eco: round %d, pass %d, the router's wire of %d shapes on held trunk %s dropped, %.2f %.2f to %.2f %.2f" \
+          $round $pass [llength [wire_shapes [$net getWire]]] [$net getName] \
+          [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
         odb::dbWire_destroy [$net getWire]
       }
     }

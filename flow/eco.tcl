@@ -466,10 +466,13 @@ switch $step {
     # the net, so that wire is dropped before the held one goes back.
     foreach {net wire shapes} $held {
       if {[$net getWire] ne "NULL"} {
-        set box [[$net getWire] getBBox]
+        set added [wire_shapes [$net getWire]]
         puts [format "eco: round %d, pass %d, the router's wire of %d shapes on held trunk %s dropped, %.2f %.2f to %.2f %.2f" \
-          $round $pass [llength [wire_shapes [$net getWire]]] [$net getName] \
-          [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+          $round $pass [llength $added] [$net getName] \
+          [um [tcl::mathfunc::min {*}[lmap shape $added {lindex $shape 2}]]] \
+          [um [tcl::mathfunc::min {*}[lmap shape $added {lindex $shape 3}]]] \
+          [um [tcl::mathfunc::max {*}[lmap shape $added {lindex $shape 4}]]] \
+          [um [tcl::mathfunc::max {*}[lmap shape $added {lindex $shape 5}]]]]
         odb::dbWire_destroy [$net getWire]
       }
     }

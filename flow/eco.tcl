@@ -163,11 +163,24 @@ proc read_markers {report} {
 
 # Markers that the router's own check already finds on the routed database
 # before any repair, which the routing stage reported clean, are not the
-# repair's. Every other marker is.
+# repair's, and neither are markers within a held trunk alone: its wires
+# come unchanged from the trunk stage, and the router flags met4 spacing
+# inside a double-width trunk once it is read back (seven such markers on
+# the first routed layout with held trunks). Every other marker is.
 proc new_markers {report} {
   set found {}
+  set trunks [lmap net [trunk_nets] {$net getName}]
   foreach marker [read_markers $report] {
-    if {![dict exists $::baseline_markers [lrange $marker 0 2]]} {
+    if {[dict exists $::baseline_markers [lrange $marker 0 2]]} {
+      continue
+    }
+    set other 0
+    foreach source [lindex $marker 3] {
+      if {![string match net:* $source] || [string range $source 4 end] ni $trunks} {
+        incr other
+      }
+    }
+    if {$other > 0} {
       lappend found $marker
     }
   }
@@ -461,9 +474,10 @@ switch $step {
       odb::dbObstruction_destroy $obstruction
     }
 
-    # With pin access found in this session the router gave the held clock
-    # port net a wire of its own. The held wire already joins every pin of
-    # the net, so that wire is dropped before the held one goes back.
+    # With pin access found in this session the router wrote a wire onto
+    # every held trunk, over the trunk's own shapes (on the clock port net,
+    # the same 9 shapes). That wire is dropped before the held one goes
+    # back, and the held one is compared shape by shape.
     foreach {net wire shapes} $held {
       if {[$net getWire] ne "NULL"} {
         set added [wire_shapes [$net getWire]]

@@ -8,10 +8,12 @@ corner, the scan-inserted netlist, the parasitics and the constraints of both
 modes. This note says what the chip must provide at the block's pins and what it
 can rely on there.
 
-Every figure below comes from the release run (layout of commit f40ae21,
+Every figure below comes from the release run of release 1.0 (layout of commit f40ae21,
 sign-off at 0b08a0a) unless it names another run, and is printed by the script or make target named beside
 it. The layout will be rebuilt, so the figures of a later run are those that the same targets print
-for it, and this note is brought up to date from them.
+for it, and this note is brought up to date from them. The views now in ``views/`` come from a later
+build with the trunk routing stage (commit d46a13c), whose tables have not been printed into this note
+yet; the release-1.0 views are those of commit d8cf8f0.
 
 Pins
 ----

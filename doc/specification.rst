@@ -574,23 +574,50 @@ for each macro. Supplies are ``VPWR`` and ``VGND``.
 Clock trunks run from the clock pins down the 100 µm channel on met4 and along
 the corridor on met5 to the branch points (clock-gate inputs, macro clock pins in
 their channels, and the roots of ungated leaf clusters), at double width and
-double spacing. Below the branch points the leaf trees use normal rules.
+double spacing. Below the branch points the leaf trees use normal rules. Every
+trunk wire lies on met4 or met5, except the via stacks and short steps within
+one routing tile (6.9 µm) of the trunk's own pins.
 
 The flow builds each tree from the placed registers, level by level, and sizes
 every driver to a load budget that includes its estimated wire: a leaf
 ``clkbuf_16`` drives at most 0.090 pF, a clock gate 0.065 pF and a trunk buffer
-0.20 pF, which keeps clock transitions near 0.35 ns at the slow corner before
-routing. Leaf buffers drive clusters of free registers. Each clock gate is
-copied once for each group of its leaf buffers and placed at the group's
-centre, at the depth of the first trunk level, so gated and free registers are
-the same number of stages from the pin. Each SRAM clock pin has a ``clkbuf_8``
-beside it in its channel. Trunk levels follow until the groups fit the drivers
-that the root can feed. Those drivers stand in a column below the channel
+0.20 pF, which keeps clock transitions near 0.35 ns at the slow corner. Trunk
+wire is counted at 0.000210 pF/µm, the figure of routed trunks, which came out
+at a median 1.23 times the placement estimate. Leaf buffers drive clusters of
+free registers. Each clock gate is copied once for each group of its leaf
+buffers and placed at the group's centre, at the depth of the first trunk
+level, so gated and free registers are the same number of stages from the pin.
+Each SRAM clock pin has a ``clkbuf_8`` beside it in its channel.
+
+Trunk levels follow until the sinks fit a column of drivers below the channel
 mouth, each at its group's height and at least one met5 strap pitch from the
 next, so the root runs down the column on met4 and every trunk leaves along the
 corridor in met5 routing tiles of its own. A met5 tile holds one trunk at double
 width and spacing, and trunks that all left from the mouth overflowed global
-routing there. ``clk_cfg``, with 81 registers, has a short tree, and ``clkbuf_2``
-delay cells ahead of its root bring its mean arrival to that of ``clk_core``.
-The cells on the trunks are locked before global routing, so repair around them
-moves none of their pins.
+routing there. The root's budget covers the channel, the met4 run down the
+column and the drivers' pins, and a column too long for it is shortened from
+below. Second-level buffers far from the mouth are moved towards it as far as
+their own load allows, and a level between the column and those buffers stands
+at points where the column driver and the buffer see about the same load. For
+``clk_core`` this gives four column drivers over ten such buffers, six stages
+from the pin to a register. A column driver that would feed a single buffer
+drives that buffer's sinks itself where they fit. ``clk_cfg``, with 81
+registers, has a short tree, and ``clkbuf_2`` delay cells ahead of its root, in
+a column 10 µm apart, bring its mean arrival to that of ``clk_core``. The cells
+on the trunks are locked before global routing, so repair around them moves
+none of their pins.
+
+The trunks are routed in a stage of their own between global and detailed
+routing. Pin access is computed for every cell first and kept for the later
+routes. The trunks are then routed alone, with met1 to met3 blocked over the die
+except for a hole 2.5 µm around each trunk pin, which reaches past the nearer
+edge of a met4 strap that covers the pin. Inside the holes, met1 is kept free
+at the access points of other nets' pins, so that no trunk covers a pin that
+its own net must still reach. A trunk that runs through another trunk's hole
+loses its wires and is routed again in a later session, in a group whose nets
+keep 30 µm from each other's holes, while the trunks routed before are held as
+special wiring. A trunk sink whose antenna ratio exceeds 70% of the
+rule gets a diode abutting it on the side of its pin, and its net is routed
+again. The full route and the repair stage hold the trunks as special wiring,
+with met4 and met5 kept clear to one spacing around them, so other nets keep
+the trunk rule's double spacing.

@@ -170,3 +170,43 @@ clean checkout.
      - 0 router markers, 0 DRC, 0 antenna nets
      - 71,269 cells, 50.9%
      - release run
+   * - tree at the routed wire figure, tree stage
+     - cd1ad6b, 32ede93
+     - clock tree and repair
+     - +0.018 (estimates)
+     - 0
+     - +0.050 (ff, estimates)
+     - not run
+     - not run
+     - clk_core insertion 2.947 ns, worst tree slew 0.299 ns on estimates
+     - clock tree at the routed wire figure
+   * - trunk stage on the release-1.0 global route
+     - working copies, 32ede93
+     - trunk stage, full route stopped
+     - not read
+     - not read
+     - not read
+     - not run
+     - trunk check passes; full route stuck at 4 met1 markers, stopped
+     - trunk slew 0.350 ns with trunks extracted
+     - trunk routing stage
+   * - trunk stage and full route on the new tree
+     - 32ede93 to 7e19b78
+     - detailed route, repair stage
+     - not read
+     - not read
+     - not read
+     - 0
+     - 2 met1 markers at trunk via stacks, then 0 with access-point keep-outs
+     - trunk check passes, tree slew 0.300 ns with trunks extracted
+     - trunk routing stage
+   * - trunk build, ``make signoff`` in a clean clone (not finished at this writing)
+     - d46a13c (flow of fa27795)
+     - GDS, sign-off started
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - full route 0 markers in 755 s; trunk check passes; clock-tree slew 0.358 ns
+     - not read
+     - trunk routing stage

@@ -11,25 +11,25 @@ built flat on sky130hd (sky130_fd_sc_hd and sky130_sram_macros) at 78.6432 MHz.
 
 ![Routed block](doc/layout_routed.png)
 
-The picture is the routed block of the release run, cells coloured by unit
-and fill in grey (wires are not drawn): SRAM pairs in two rows, converter
-(orange), register array (blue) and lanes (green) spread along the corridor
-between them.
+The picture is the routed block of release 1.1, cells coloured by unit and
+fill in grey (wires are not drawn): SRAM pairs in two rows, converter (orange),
+register array (blue) and lanes (green) spread along the corridor between
+them.
 
-**Status: not signed off.** The sign-off command gives SIGNOFF PASS, with its
-release bars too, but two of the project's own checks fail, and the block
-counts as signed off only when both pass as well. The release run (record
-"Release run" in runs/) built the block from an empty build folder in a fresh
-clone at 8 threads: synthesis through detailed routing at commit bd6db88, the
-repair stage and the final stage at f40ae21, `make signoff SIGNOFF_ARGS=--record`
-at 0b08a0a, and `make signoff` and `signoff run signoff/orf.toml --release` at
-d8cf8f0, where stages whose inputs had not changed were kept by their content
-hashes. Every figure below comes from that run. At d8cf8f0 the command gave
-SIGNOFF PASS with 31 checks passed (frozen, levels and faults not applicable),
-and `--release` the same. The two own checks that fail stay listed in
-`signoff/pending` with figure, cause and three attempts each: clock-net slew
-(0.402 ns against 0.4 ns on one trunk net) and trunk layers (345 trunk wires on
-met1 to met3). Every other own check passes.
+**Status: not signed off; release 1.1 not cut yet.** Release 1.0 (commit
+d8cf8f0) is the handed-over block: the sign-off command gave SIGNOFF PASS there,
+with its release bars, and two own checks failed (clock-net slew 0.402 ns, 345
+trunk wires on met1 to met3). The trunk routing stage now in the flow passes
+both of those checks on its first complete build (commit d46a13c, synthesis to
+placement kept by content hash from the release-1.0 run, 8 threads): every trunk
+wire on met4 or met5 beyond pin access, clock-tree slew at most 0.358 ns at the
+slow corner, and 3.376 ns of `clk_core` insertion. `make signoff` was started on
+that build in a clean clone of d46a13c and had not finished when this README was
+written; its verdict is not claimed here. The two own-check rows stay in
+`signoff/pending` until such a run passes them. Figures in the table below
+name their run: "release 1.0" is the release run of d8cf8f0 (record "Release
+run"), "trunk build" is the build of d46a13c (records "Trunk routing stage" and
+"Clock tree at the routed wire figure").
 
 **RTL freeze** is declared at commit 40a787b, the last change to `rtl/`. The
 outline is fixed with it and stands as a limit: die 2594.4 x 1863.2 um
@@ -42,14 +42,22 @@ Release 1.0 is commit d8cf8f0. There `make signoff` in the release run's clone
 gave SIGNOFF PASS from the command and failed on the own checks clock-slew and
 trunks (`make signoff: failed: clock-slew trunks`), and
 `signoff run signoff/orf.toml --release` gave SIGNOFF PASS. The block is
-handed over as built there, not signed off, with both misses listed. The views
+handed over as built there, not signed off, with both misses listed, and it
+stays buildable at d8cf8f0. The views in `views/` are now those of the trunk
+build (commit d46a13c); the release-1.0 views are in that commit. The views
 and where each is built are listed in the integration notes in doc/
 ("Range-image outlier filter: integration notes", section "Views").
 
+Release 1.1 will be the commit at which one `make signoff` run from a clean
+checkout gives SIGNOFF PASS with every own check passing, and
+`signoff run signoff/orf.toml --release` passes too. That run has not completed.
+
 ## Targets and results
 
-Figures come from the release run (layout of commit f40ae21, sign-off at
-0b08a0a, 8 threads) unless the run column names another.
+Figures come from the release run of release 1.0 (layout of commit f40ae21,
+sign-off at 0b08a0a, 8 threads) unless the run column names the trunk build
+(layout of commit d46a13c, the project's own scripts on its extracted final
+database).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -65,13 +73,13 @@ Figures come from the release run (layout of commit f40ae21, sign-off at
 | equivalence, RTL match | proved | pass | `signoff` equiv, rtl |
 | four-state reset | no control output unknown after reset | 15 of 15 known | `make four-state` |
 | scan shift | every chain delivers its pattern | 8 of 8 chains, 9,112 flops, final netlist | `scripts/scan_shift.sh` |
-| insertion delay | at most 3.5 ns, both clocks, slow corner | 3.358 ns clk_core (skew 0.743 ns), 2.856 ns clk_cfg | `scripts/clock_report.tcl` |
-| clock balance | clocks balanced to each other | clk_cfg mean 0.274 ns before clk_core | `scripts/clock_report.tcl` |
-| transitions | 0.75 ns data, 0.4 ns clock | no data pin over; 0.402 ns clock (one trunk net), open | `signoff` electrical, `scripts/clock_slew.tcl` |
+| insertion delay | at most 3.5 ns, both clocks, slow corner | release 1.0: 3.358 ns clk_core (skew 0.743 ns), 2.856 ns clk_cfg; trunk build: 3.376 ns clk_core (skew 0.843 ns), 2.756 ns clk_cfg | `scripts/clock_report.tcl` |
+| clock balance | clocks balanced to each other | release 1.0: clk_cfg mean 0.274 ns before clk_core; trunk build: 0.246 ns before | `scripts/clock_report.tcl` |
+| transitions | 0.75 ns data, 0.4 ns clock | release 1.0: no data pin over, 0.402 ns clock (one trunk net); trunk build: clock tree 0.358 ns slow, 0.219 ns typical, 0.161 ns fast | `signoff` electrical, `scripts/clock_slew.tcl` |
 | register clock pins | 150 ps at typical | 116 ps | `signoff` clocks |
-| clock trunks | met4 and met5 only, double width | 345 wires on met1 to met3, none single width, open | `scripts/check_trunks.tcl` |
+| clock trunks | met4 and met5 only, double width | release 1.0: 345 wires on met1 to met3; trunk build: none beyond pin access (met1 362 um, met2 1,104 um, met3 1,221 um within a routing tile of their pins), none single width | `scripts/check_trunks.tcl` |
 | routing | no overflow, no DRC marker, no antenna miss | 0 overflow, 0 router markers, 0 antenna nets | `signoff` routing, antenna |
-| SRAM address pins | 40 ps, the macro's limit | 41 to 42 ps after placement, listed as a macro-pin exception | `signoff/orf.toml` |
+| SRAM address pins | 40 ps, the macro's limit | trunk build, routed: 6 of 54 pins over 40 ps at the slow corner (at most 40.5 ps), at most 27.6 ps typical and 22.1 ps fast; a listed macro-pin exception | `signoff/orf.toml`, sign-off electrical |
 | static IR drop | 3% per rail | 0.23% (4.1 mV) at 92.9 mW | `signoff` power, ir |
 | DRC, LVS | clean | clean | `signoff` drc, lvs |
 | hand-off models | agree with the flat block | within 1% or 0.5 ps at every port and corner | `make check-views` |
@@ -91,9 +99,15 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   test of every own check. `.ci/run` passed in a clean clone of commit 0d90c10
   with an empty HOME in 976 s (16 min 16 s) on an otherwise idle machine.
 - `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`,
-  `make cts`, `make route`, `make final`, `make gds` build the stages into
-  `build/orf/`. `make views` writes the hand-off views (abstract LEF, a timing
-  model per corner, the constraints of each mode, netlist) and `make handoff`
+  `make cts`, `make trunks`, `make route`, `make final`, `make gds` build the
+  stages into `build/orf/`. The trunk stage (`make trunks`,
+  `flow/trunk_route.tcl`) routes the clock trunks alone on met4 and met5
+  between global and detailed routing, settles their antennas with diodes at
+  the sinks, and then runs the trunk check and the clock checks with the
+  trunks extracted and every other net estimated. The full route and the
+  repair stage hold the trunks as special wiring (`flow/trunk_hold.tcl`).
+  `make views` writes the hand-off views (abstract LEF, a timing model per
+  corner, the constraints of each mode, netlist) and `make handoff`
   copies the LEF and Liberty into `views/` and prints the scan-chain table.
   The repair stage (`make eco`) runs between detailed routing and the final
   stage: repair on the extracted layout, antennas, and routing of only what it
@@ -132,23 +146,28 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
 Closed: specification, interface and design review record (every finding
 closed); RTL of every unit at full size, frozen at 40a787b; reference model,
 testbench (12 runs) and standing internal checks; constraints by mode; the flow
-from RTL to GDS with scan chains, clock trees sized by load, the repair stage
-in the chain and hand-off views; placement spread over the corridor; setup and
+from RTL to GDS with scan chains, clock trees sized by load at the routed wire
+figure, the trunk routing stage, the repair stage in the chain and hand-off
+views; placement spread over the corridor; setup and
 hold in every mode and corner, data transitions, capacitance, antennas,
 register clock-pin slew and insertion delay on the routed layout; the layout
 repeats byte for byte from an empty build; CI with coverage.
 
 Open (each with its figure, cause and attempts in `signoff/pending`):
-- Clock-net slew of 0.402 ns against 0.4 ns at the slow corner on one trunk
-  net (project check). The driver's transition under 0.259 pF of routed load,
-  where the tree budgets 0.20 pF on placement estimates. Three attempts are in
-  the record "Clock-net slew: three attempts".
-- Trunk layers: the detailed router runs trunk spans on met3 outside their
-  guides (345 wires; project check). Three attempts are in the record
-  "Clock trees sized by load".
-- The SRAM address pins read 41 to 42 ps against the macro's 40 ps, which is
-  10% to 90%; no cell arrangement meets it with margin at the slow corner, so
-  the pins are a listed macro-pin exception.
+- Clock-net slew (project check): 0.402 ns against 0.4 ns on one trunk net in
+  release 1.0. The fourth attempt, the tree at the routed wire figure and the
+  trunk routing stage, reads 0.358 ns at the slow corner on the trunk build.
+  The row leaves `signoff/pending` once a `make signoff` run passes it.
+- Trunk layers (project check): 345 wires on met1 to met3 in release 1.0. The
+  trunk routing stage leaves none beyond pin access on the trunk build. The row
+  leaves with the same run.
+- Release 1.1: the `make signoff` run on the trunk build had not finished
+  when this was written.
+- The SRAM address pins: on the trunk build 6 of the 54 pins read over the
+  macro's 40 ps (10% to 90%) at the slow corner, at most 40.5 ps, and every pin
+  meets it at the typical and fast corners. No cell arrangement tried meets it
+  with margin at the slow corner, so the pins stay a listed macro-pin
+  exception.
 - The internal checks bind into the RTL, which sign-off's bench does not allow
   (bench/inside), so they run in the project's own bench build and in CI, not
   in sign-off's bench, gate-level or mutant runs. The six mutant survivors

@@ -11,8 +11,8 @@ built flat on sky130hd (sky130_fd_sc_hd and sky130_sram_macros) at 78.6432 MHz.
 
 ![Routed block](doc/layout_routed.png)
 
-The picture is the routed block of release 1.1, cells coloured by unit and
-fill in grey (wires are not drawn): SRAM pairs in two rows, converter (orange),
+The picture is the routed block of the trunk build (commit d46a13c), cells
+coloured by unit and fill in grey (wires are not drawn): SRAM pairs in two rows, converter (orange),
 register array (blue) and lanes (green) spread along the corridor between
 them.
 

@@ -200,13 +200,13 @@ clean checkout.
      - 2 met1 markers at trunk via stacks, then 0 with access-point keep-outs
      - trunk check passes, tree slew 0.300 ns with trunks extracted
      - trunk routing stage
-   * - trunk build, ``make signoff`` in a clean clone (not finished at this writing)
+   * - trunk build, ``make signoff`` in a clean clone, SIGNOFF PASS from the command
      - d46a13c (flow of fa27795)
-     - GDS, sign-off started
-     - not read
-     - not read
-     - not read
+     - GDS, sign-off
+     - passed (within 2% of the record)
+     - 0
+     - passed (within 2% of the record)
      - 0 (global route)
-     - full route 0 markers in 755 s; trunk check passes; clock-tree slew 0.358 ns
-     - not read
+     - full route 0 markers in 755 s; DRC, LVS, antenna pass; trunk check passes; clock-tree slew 0.358 ns
+     - within 2% of the record
      - trunk routing stage

@@ -16,19 +16,23 @@ coloured by unit and fill in grey (wires are not drawn): SRAM pairs in two rows,
 register array (blue) and lanes (green) spread along the corridor between
 them.
 
-**Status: not signed off; release 1.1 not cut yet.** Release 1.0 (commit
-d8cf8f0) is the handed-over block: the sign-off command gave SIGNOFF PASS there,
-with its release bars, and two own checks failed (clock-net slew 0.402 ns, 345
-trunk wires on met1 to met3). The trunk routing stage now in the flow passes
-both of those checks on its first complete build (commit d46a13c, synthesis to
-placement kept by content hash from the release-1.0 run, 8 threads): every trunk
-wire on met4 or met5 beyond pin access, clock-tree slew at most 0.358 ns at the
-slow corner, and 3.376 ns of `clk_core` insertion. `make signoff` was started on
-that build in a clean clone of d46a13c and had not finished when this README was
-written; its verdict is not claimed here. The two own-check rows stay in
-`signoff/pending` until such a run passes them. Figures in the table below
-name their run: "release 1.0" is the release run of d8cf8f0 (record "Release
-run"), "trunk build" is the build of d46a13c (records "Trunk routing stage" and
+**Status: not yet signed off; release 1.1 candidate d46a13c.** `make signoff` ran in
+a clean clone of d46a13c at 8 threads, with synthesis to placement kept by
+content hash from the release-1.0 run (their scripts are unchanged) and the
+clock tree, trunk stage, routing, repair, final stage and views built by that
+checkout. The command gave SIGNOFF PASS with 31 checks passed (frozen, levels
+and faults not applicable, record within 2%), and these own checks passed in
+the same run: floorplan, unit cells, aging derate, four-state reset, internal
+checks and their planted faults, scan shift, insertion delay (3.376 ns
+`clk_core`, 2.756 ns `clk_cfg`), clock-tree slew (at most 0.358 ns at the slow
+corner), trunk layers (every trunk wire on met4 or met5 beyond pin access), and
+the negative cases of the own checks and the clock checks. The comparison of
+the models with the flat block and its negative case were still running when
+this was landed, and `signoff run signoff/orf.toml --release` on the same
+build had not finished, so neither verdict is claimed, and the block is not
+called signed off until both are in. Figures in the table below name their
+run: "release 1.0" is the release run of d8cf8f0 (record "Release run"),
+"trunk build" is the build of d46a13c (records "Trunk routing stage" and
 "Clock tree at the routed wire figure").
 
 **RTL freeze** is declared at commit 40a787b, the last change to `rtl/`. The
@@ -38,19 +42,17 @@ block (cells, taps and macros over the core, fill left out).
 
 ## Release
 
-Release 1.0 is commit d8cf8f0. There `make signoff` in the release run's clone
-gave SIGNOFF PASS from the command and failed on the own checks clock-slew and
-trunks (`make signoff: failed: clock-slew trunks`), and
-`signoff run signoff/orf.toml --release` gave SIGNOFF PASS. The block is
-handed over as built there, not signed off, with both misses listed, and it
-stays buildable at d8cf8f0. The views in `views/` are now those of the trunk
-build (commit d46a13c); the release-1.0 views are in that commit. The views
-and where each is built are listed in the integration notes in doc/
-("Range-image outlier filter: integration notes", section "Views").
+Release 1.1 is to be commit d46a13c, the commit of the `make signoff` run
+above, once its last own checks and the `--release` run pass. It adds the trunk routing stage and the tree at the routed wire figure, and its
+views are in `views/`. The SRAM address-pin reason in `signoff/orf.toml` gained
+its routed figures in a later commit (text only). The `--release` run at
+d46a13c had not finished at landing.
 
-Release 1.1 will be the commit at which one `make signoff` run from a clean
-checkout gives SIGNOFF PASS with every own check passing, and
-`signoff run signoff/orf.toml --release` passes too. That run has not completed.
+Release 1.0 is commit d8cf8f0 and stays buildable there. There `make signoff`
+gave SIGNOFF PASS from the command and failed on the own checks clock-slew and
+trunks, and `signoff run signoff/orf.toml --release` gave SIGNOFF PASS. The
+views and where each is built are listed in the integration notes in doc/
+("Range-image outlier filter: integration notes", section "Views").
 
 ## Targets and results
 
@@ -96,8 +98,8 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   beside synthesis, floorplan and global placement, then `signoff run --early`
   on the placed database, the floorplan check, the aging-derate check, the
   four-state reset check, the internal checks, scan shift, and the negative
-  test of every own check. `.ci/run` passed in a clean clone of commit 0d90c10
-  with an empty HOME in 976 s (16 min 16 s) on an otherwise idle machine.
+  test of every own check. `.ci/run` passed in a clean clone of commit ad549bc
+  with an empty HOME in 1,083 s (18 min 3 s), beside a sign-off run.
 - `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`,
   `make cts`, `make trunks`, `make route`, `make final`, `make gds` build the
   stages into `build/orf/`. The trunk stage (`make trunks`,
@@ -153,16 +155,12 @@ hold in every mode and corner, data transitions, capacitance, antennas,
 register clock-pin slew and insertion delay on the routed layout; the layout
 repeats byte for byte from an empty build; CI with coverage.
 
-Open (each with its figure, cause and attempts in `signoff/pending`):
-- Clock-net slew (project check): 0.402 ns against 0.4 ns on one trunk net in
-  release 1.0. The fourth attempt, the tree at the routed wire figure and the
-  trunk routing stage, reads 0.358 ns at the slow corner on the trunk build.
-  The row leaves `signoff/pending` once a `make signoff` run passes it.
-- Trunk layers (project check): 345 wires on met1 to met3 in release 1.0. The
-  trunk routing stage leaves none beyond pin access on the trunk build. The row
-  leaves with the same run.
-- Release 1.1: the `make signoff` run on the trunk build had not finished
-  when this was written.
+Open:
+- The `--release` run of release 1.1 (d46a13c), and the models-against-block
+  check and its negative case in its `make signoff`, had not finished at
+  landing.
+- The integration notes' tables (insertion and model comparison) are still
+  those of release 1.0; the views in `views/` are release 1.1's.
 - The SRAM address pins: on the trunk build 6 of the 54 pins read over the
   macro's 40 ps (10% to 90%) at the slow corner, at most 40.5 ps, and every pin
   meets it at the typical and fast corners. No cell arrangement tried meets it

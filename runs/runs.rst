@@ -203,10 +203,10 @@ clean checkout.
    * - trunk build, ``make signoff`` in a clean clone, SIGNOFF PASS from the command
      - d46a13c (flow of fa27795)
      - GDS, sign-off
-     - passed (within 2% of the record)
+     - +0.692
      - 0
-     - passed (within 2% of the record)
+     - +0.047
      - 0 (global route)
      - full route 0 markers in 755 s; DRC, LVS, antenna pass; trunk check passes; clock-tree slew 0.358 ns
-     - within 2% of the record
+     - 627,442 µm² of cells, 93.5 mW
      - trunk routing stage

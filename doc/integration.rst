@@ -8,12 +8,12 @@ corner, the scan-inserted netlist, the parasitics and the constraints of both
 modes. This note says what the chip must provide at the block's pins and what it
 can rely on there.
 
-Every figure below comes from the release run of release 1.0 (layout of commit f40ae21,
-sign-off at 0b08a0a) unless it names another run, and is printed by the script or make target named beside
-it. The layout will be rebuilt, so the figures of a later run are those that the same targets print
-for it, and this note is brought up to date from them. The views now in ``views/`` come from a later
-build with the trunk routing stage (commit d46a13c), whose tables have not been printed into this note
-yet; the release-1.0 views are those of commit d8cf8f0.
+Every figure below comes from the build of release 1.1 (commit d46a13c, its
+``make signoff`` run in a clean clone at 8 threads) unless it names another run,
+and is printed by the script or make target named beside it. The layout will be
+rebuilt, so the figures of a later run are those that the same targets print for
+it, and this note is brought up to date from them. The views in ``views/`` come
+from the same build. The views of release 1.0 are those of commit d8cf8f0.
 
 Pins
 ----
@@ -102,8 +102,8 @@ strap ends. The table is printed by ``make pin-table``.
      - 880.1
      - 982.1
 
-Signals inside the block use met1 to met4, and met5 carries the power straps and
-the clock trunks. The abstract obstructs met1 to met5 over the whole block, so
+Signals inside the block use met1 to met4, met5 carries the power straps, and the
+clock trunks run on met4 and met5 at double width. The abstract obstructs met1 to met5 over the whole block, so
 the chip routes no wire across it.
 
 Clocks
@@ -136,47 +136,48 @@ own port budgets count from the mean. The table is printed by
      - macro clock pins (ns)
    * - ``clk_core``
      - slow
-     - 2.285
-     - 2.682
-     - 2.967
-     - 2.528 to 2.885
+     - 2.211
+     - 2.621
+     - 2.985
+     - 2.248 to 2.713
    * - ``clk_core``
      - typical
-     - 1.258
-     - 1.495
-     - 1.666
-     - 1.418 to 1.610
+     - 1.207
+     - 1.453
+     - 1.625
+     - 1.248 to 1.511
    * - ``clk_core``
      - fast
-     - 0.837
-     - 1.000
-     - 1.111
-     - 0.955 to 1.069
+     - 0.804
+     - 0.977
+     - 1.087
+     - 0.844 to 1.017
    * - ``clk_cfg``
      - slow
-     - 2.400
-     - 2.473
-     - 2.549
+     - 2.331
+     - 2.355
+     - 2.375
      - none
    * - ``clk_cfg``
      - typical
-     - 1.320
-     - 1.348
-     - 1.376
+     - 1.279
+     - 1.292
+     - 1.307
      - none
    * - ``clk_cfg``
      - fast
-     - 0.886
-     - 0.900
-     - 0.913
+     - 0.850
+     - 0.865
+     - 0.880
      - none
 
 The specification allows 3.5 ns of insertion delay at the slow corner. From an
-ideal edge the latest ``clk_core`` register is at 2.967 ns. The block's own
+ideal edge the latest ``clk_core`` register is at 2.985 ns. The block's own
 insertion check (``scripts/clock_report.tcl``) drives the pin through the
 ``sky130_fd_sc_hd__buf_2`` of the port budgets and applies the 1.09 late derate,
-and reads 3.358 ns, within the limit. The mean ``clk_cfg`` register is about
-0.27 ns earlier than the mean ``clk_core`` register at the slow corner.
+and reads 3.376 ns, within the limit. The mean ``clk_cfg`` register is about
+0.25 ns earlier than the mean ``clk_core`` register at the slow corner by that
+check (0.27 ns from an ideal edge, in the table).
 
 Resets
 ------
@@ -264,49 +265,49 @@ The chains, traced from the routed database by ``scripts/scan_chains.tcl``
      - ``clk_core``
      - 1290
      - ``u_sram_angle_0/address_inverted_q[8]$_DFF_P_``
-     - ``u_sram_angle_1/write_data_q[5]$_DFF_P_``
+     - ``u_sram_angle_1/address_inverted_q[8]$_DFF_P_``
    * - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk_core``
      - 1290
-     - ``u_sram_angle_1/write_data_q[28]$_DFF_P_``
-     - ``u_sram_angle_1/read_data[19]$_DFFE_PP_``
+     - ``u_sram_angle_1/write_data_q[8]$_DFF_P_``
+     - ``u_sram_angle_1/write_data_q[15]$_DFF_P_``
    * - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk_core``
      - 1290
-     - ``u_sram_angle_1/read_data[31]$_DFFE_PP_``
-     - ``u_axis_in/column_count_q[7]$_SDFFE_PN0P_``
+     - ``u_sram_angle_2/write_data_q[0]$_DFF_P_``
+     - ``u_sram_angle_1/read_data[21]$_DFFE_PP_``
    * - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk_core``
      - 1290
-     - ``u_sram_angle_2/address_inverted_q[8]$_DFF_P_``
-     - ``u_sram_angle_2/write_data_q[6]$_DFF_P_``
+     - ``u_sram_angle_2/write_data_q[1]$_DFF_P_``
+     - ``u_converter/tag_q[0][34]$_DFF_P_``
    * - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk_core``
      - 1290
-     - ``u_sram_angle_2/write_data_q[18]$_DFF_P_``
-     - ``u_sram_angle_2/write_data_q[23]$_DFF_P_``
+     - ``u_sram_angle_2/address_inverted_q[8]$_DFF_P_``
+     - ``u_sram_angle_2/write_data_q[9]$_DFF_P_``
    * - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk_core``
      - 1290
-     - ``u_sram_angle_2/write_data_q[31]$_DFF_P_``
-     - ``u_axis_in/spare_config_q[7]$_DFFE_PP_``
+     - ``u_sram_angle_2/write_data_q[23]$_DFF_P_``
+     - ``u_axis_in/spare_config_q[15]$_DFFE_PP_``
    * - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk_core``
      - 1291
-     - ``u_axis_out/frame_count[14]$_SDFFE_PN0P_``
-     - ``u_axis_out/frames_q[28]$_SDFF_PN0_``
+     - ``u_reset_core.stage1_q$_DFF_P_``
+     - ``u_axis_out/running_empty_q[31]$_SDFF_PP0_``
    * - ``scan_in[7]``
      - ``scan_out[7]``
      - ``clk_cfg``
      - 81
      - ``u_axil_regs/s_axil_rvalid$_SDFFE_PN0P_``
-     - ``u_axil_regs/s_axil_arready$_SDFF_PN0_``
+     - ``u_axil_regs/s_axil_rdata[17]$_SDFFCE_PN0P_``
 
 The chains hold every one of the 9,112 scan registers. The shift simulation of
 the stitched netlist (``make scan-shift``) shifts a pattern through every chain.
@@ -322,7 +323,7 @@ on each edge, and the chip's met5 grid connects there by abutment. The block's
 drop analysis is fed at these strap ends alone, so the chip must bring both
 edges to its supply.
 
-Sign-off measured a static drop of 0.23% (4.1 mV) at 92.9 mW on the bench's
+Sign-off measured a static drop of 0.23% (4.15 mV) at 93.5 mW on the bench's
 workload, with 5 mW added for each SRAM. The drops of the chip's grid and the
 block's grid add. Taking the specification's 3% per rail as the budget from the
 chip's supply down to the block's cells, the block uses 7.7% of that budget and
@@ -340,9 +341,12 @@ from 10% to 90%, which is 30 ps in the cells' 20% to 80% terms. A
 ``sky130_fd_sc_hd__clkinv_16`` into the pin's 6.9 fF gives 27 ps from an ideal
 edge and 29 to 32 ps from any register-fed stage tried, which is 39 to 43 ps in
 the macro's terms with 3 fF of wire. Each address pin therefore has its own
-``clkinv_16`` beside it, fed by a ``buf_16``, and reads about 42 ps after
-placement. The pins are held to the constraints' 0.75 ns limit instead. The
-exception is inside the block and needs nothing from the chip.
+``clkinv_16`` beside it, fed by a ``buf_16``. On the routed and extracted
+block of release 1.1, 6 of the 54 address pins read over 40 ps at the slow
+corner, at most 40.5 ps, and every pin reads at most 27.6 ps at the typical
+corner and 22.1 ps at the fast one (the flow's extraction of that build). The
+pins are held to the constraints' 0.75 ns limit instead. The exception is inside
+the block and needs nothing from the chip.
 
 Views
 -----
@@ -454,7 +458,7 @@ views-negative-tests`` runs it on a copy of the slow model whose setup arc on
      - clock to output
      - 484
      - 0
-     - 0.0021
+     - 0.0019
    * - slow
      - insertion delay
      - 8
@@ -469,7 +473,7 @@ views-negative-tests`` runs it on a copy of the slow model whose setup arc on
      - clock to output
      - 484
      - 0
-     - 0.0013
+     - 0.0018
    * - typical
      - insertion delay
      - 8
@@ -484,7 +488,7 @@ views-negative-tests`` runs it on a copy of the slow model whose setup arc on
      - clock to output
      - 484
      - 0
-     - 0.0011
+     - 0.0012
    * - fast
      - insertion delay
      - 8

@@ -210,3 +210,13 @@ clean checkout.
      - full route 0 markers in 755 s; DRC, LVS, antenna pass; trunk check passes; clock-tree slew 0.358 ns
      - 627,442 µm² of cells, 93.5 mW
      - trunk routing stage
+   * - release 1.1, second ``make signoff`` on the trunk build and ``--release`` run, SIGNOFF PASS on both, every own check passes
+     - d46a13c (flow of fa27795)
+     - GDS, sign-off, release bars
+     - +0.692
+     - 0
+     - +0.047
+     - 0 (global route)
+     - DRC, LVS, antenna pass; trunk check passes; clock-tree slew 0.358 ns; models agree
+     - 627,442 µm² of cells, 93.5 mW
+     - release 1.1 sign-off

@@ -11,29 +11,26 @@ built flat on sky130hd (sky130_fd_sc_hd and sky130_sram_macros) at 78.6432 MHz.
 
 ![Routed block](doc/layout_routed.png)
 
-The picture is the routed block of the trunk build (commit d46a13c), cells
+The picture is the routed block of release 1.1 (commit d46a13c), cells
 coloured by unit and fill in grey (wires are not drawn): SRAM pairs in two rows, converter (orange),
 register array (blue) and lanes (green) spread along the corridor between
 them.
 
-**Status: not yet signed off; release 1.1 candidate d46a13c.** `make signoff` ran in
-a clean clone of d46a13c at 8 threads, with synthesis to placement kept by
-content hash from the release-1.0 run (their scripts are unchanged) and the
-clock tree, trunk stage, routing, repair, final stage and views built by that
-checkout. The command gave SIGNOFF PASS with 31 checks passed (frozen, levels
-and faults not applicable, record within 2%), and these own checks passed in
-the same run: floorplan, unit cells, aging derate, four-state reset, internal
-checks and their planted faults, scan shift, insertion delay (3.376 ns
-`clk_core`, 2.756 ns `clk_cfg`), clock-tree slew (at most 0.358 ns at the slow
-corner), trunk layers (every trunk wire on met4 or met5 beyond pin access), and
-the negative cases of the own checks and the clock checks. The comparison of
-the models with the flat block and its negative case were still running when
-this was landed, and `signoff run signoff/orf.toml --release` on the same
-build had not finished, so neither verdict is claimed, and the block is not
-called signed off until both are in. Figures in the table below name their
-run: "release 1.0" is the release run of d8cf8f0 (record "Release run"),
-"trunk build" is the build of d46a13c (records "Trunk routing stage" and
-"Clock tree at the routed wire figure").
+**Status: signed off, release 1.1 (commit d46a13c).** `make signoff` ran in a
+clean clone of d46a13c at 8 threads, with synthesis to placement kept by content
+hash from the release-1.0 run (their scripts are unchanged) and the clock tree,
+trunk stage, routing, repair, final stage and views built by that checkout. Its
+second, complete run on that build gave SIGNOFF PASS from the command, with 31
+checks passed (frozen, levels and faults not applicable, record within 2%), and
+every own check passed in the same run: floorplan, unit cells, aging derate,
+four-state reset, internal checks and their planted faults, scan shift,
+insertion delay (3.376 ns `clk_core`, 2.756 ns `clk_cfg`), clock-tree slew (at
+most 0.358 ns at the slow corner), trunk layers (every trunk wire on met4 or met5
+beyond pin access), the models against the flat block, and the negative cases
+of the own checks, the clock checks and the models check. `signoff run
+signoff/orf.toml --release` on the same build gave SIGNOFF PASS with the release
+bars, 31 checks passed. Figures in the table below come from these runs (record
+"Release 1.1 sign-off").
 
 **RTL freeze** is declared at commit 40a787b, the last change to `rtl/`. The
 outline is fixed with it and stands as a limit: die 2594.4 x 1863.2 um
@@ -42,11 +39,11 @@ block (cells, taps and macros over the core, fill left out).
 
 ## Release
 
-Release 1.1 is to be commit d46a13c, the commit of the `make signoff` run
-above, once its last own checks and the `--release` run pass. It adds the trunk routing stage and the tree at the routed wire figure, and its
-views are in `views/`. The SRAM address-pin reason in `signoff/orf.toml` gained
-its routed figures in a later commit (text only). The `--release` run at
-d46a13c had not finished at landing.
+Release 1.1 is commit d46a13c. It adds the trunk routing stage and the clock
+tree at the routed wire figure, and its views are in `views/`. Commits after it
+change text only: records, the integration notes' tables printed from its
+build, the README, and the SRAM address-pin reason in `signoff/orf.toml`, which
+gained its routed figures.
 
 Release 1.0 is commit d8cf8f0 and stays buildable there. There `make signoff`
 gave SIGNOFF PASS from the command and failed on the own checks clock-slew and
@@ -56,35 +53,35 @@ views and where each is built are listed in the integration notes in doc/
 
 ## Targets and results
 
-Figures come from the release run of release 1.0 (layout of commit f40ae21,
-sign-off at 0b08a0a, 8 threads) unless the run column names the trunk build
-(layout of commit d46a13c, the project's own scripts on its extracted final
-database).
+Figures come from release 1.1: the second `make signoff` run at commit d46a13c
+(sign-off command and own checks on one build, 8 threads) and the `--release`
+run on the same build (record "Release 1.1 sign-off"). Release 1.0's figures
+stand beside them where the issue at hand changed them.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | throughput | ceil(49/LANES) cycles a point, at most 15 | 13.000 at four lanes (goal 13) | bench `workload` |
-| size | the size check holds synthesized cells to at most 1.5 times the limits' 72,000 (twice the planned 36,000), so at most 108,000 | 59,381 cells synthesized, 71,269 placed | `signoff` size, runs/unit_cells.rst |
+| size | the size check holds synthesized cells to at most 1.5 times the limits' 72,000 (twice the planned 36,000), so at most 108,000 | 59,381 cells synthesized, 71,358 placed | `signoff` size, placement; runs/unit_cells.rst |
 | outline | die 2594.4 x 1863.2 um, 1.4:1 within 1% | 2594.4 x 1863.2 um, 1.392:1, 50.9% routed | `signoff` goals, placement |
-| setup, func, ss 1.60 V 100 C | no negative slack | +0.651 ns | `signoff` slack |
-| hold, every mode and corner | no negative slack | func +0.049 ns (ff), shift +0.049 ns (ff), +0.110 ns (tt), +0.222 ns (ss) | `signoff` slack |
+| setup, func, ss 1.60 V 100 C | no negative slack | +0.692 ns | `signoff` slack |
+| hold, every mode and corner | no negative slack | func and shift: +0.047 ns (ff), +0.114 ns (tt), +0.255 ns (ss) | `signoff` slack |
 | bench, gate-level | every run passes | 12 of 12 on RTL, synthesized and final netlists | `signoff` bench, gatesim |
 | internal checks | ring and queue invariants hold in every run | 12 of 12 runs, 6 of 6 planted faults caught | `make internal-checks`, `make internal-check-faults` |
 | mutants | 85% of 30, 70% of 20 in control | 26 of 30, 18 of 20 | `signoff` mutants, mutant-survivor record |
-| coverage | 90% lines and branches | 100% lines, 100% branches | `signoff` coverage |
+| coverage | 90% lines and branches | 100% lines (769), 100% branches (283) | `signoff` coverage |
 | equivalence, RTL match | proved | pass | `signoff` equiv, rtl |
 | four-state reset | no control output unknown after reset | 15 of 15 known | `make four-state` |
 | scan shift | every chain delivers its pattern | 8 of 8 chains, 9,112 flops, final netlist | `scripts/scan_shift.sh` |
-| insertion delay | at most 3.5 ns, both clocks, slow corner | release 1.0: 3.358 ns clk_core (skew 0.743 ns), 2.856 ns clk_cfg; trunk build: 3.376 ns clk_core (skew 0.843 ns), 2.756 ns clk_cfg | `scripts/clock_report.tcl` |
-| clock balance | clocks balanced to each other | release 1.0: clk_cfg mean 0.274 ns before clk_core; trunk build: 0.246 ns before | `scripts/clock_report.tcl` |
-| transitions | 0.75 ns data, 0.4 ns clock | release 1.0: no data pin over, 0.402 ns clock (one trunk net); trunk build: clock tree 0.358 ns slow, 0.219 ns typical, 0.161 ns fast | `signoff` electrical, `scripts/clock_slew.tcl` |
-| register clock pins | 150 ps at typical | 116 ps | `signoff` clocks |
-| clock trunks | met4 and met5 only, double width | release 1.0: 345 wires on met1 to met3; trunk build: none beyond pin access (met1 362 um, met2 1,104 um, met3 1,221 um within a routing tile of their pins), none single width | `scripts/check_trunks.tcl` |
-| routing | no overflow, no DRC marker, no antenna miss | 0 overflow, 0 router markers, 0 antenna nets | `signoff` routing, antenna |
-| SRAM address pins | 40 ps, the macro's limit | trunk build, routed: 6 of 54 pins over 40 ps at the slow corner (at most 40.5 ps), at most 27.6 ps typical and 22.1 ps fast; a listed macro-pin exception | `signoff/orf.toml`, sign-off electrical |
-| static IR drop | 3% per rail | 0.23% (4.1 mV) at 92.9 mW | `signoff` power, ir |
+| insertion delay | at most 3.5 ns, both clocks, slow corner | 3.376 ns clk_core (skew 0.843 ns), 2.756 ns clk_cfg; release 1.0: 3.358 ns, 2.856 ns | `scripts/clock_report.tcl` |
+| clock balance | clocks balanced to each other | clk_cfg mean 0.246 ns before clk_core; release 1.0: 0.274 ns | `scripts/clock_report.tcl` |
+| transitions | 0.75 ns data, 0.4 ns clock | no data pin over 0.75 ns; clock tree at most 0.358 ns slow, 0.219 ns typical, 0.161 ns fast (release 1.0: 0.402 ns slow, one trunk net) | `signoff` electrical, `scripts/clock_slew.tcl` |
+| register clock pins | 150 ps at typical | 118 ps | `signoff` clocks |
+| clock trunks | met4 and met5 only, double width | 113 trunk nets, none beyond pin access on met1 to met3 (met1 362 um, met2 1,104 um, met3 1,221 um within a routing tile of their pins), met4 28,479 um, met5 27,674 um, none single width; release 1.0: 345 wires on met1 to met3 | `scripts/check_trunks.tcl` |
+| routing | no overflow, no DRC marker, no antenna miss | 0 overflow, 0 router markers, 0 antenna nets, 0 opens and shorts | `signoff` routing, antenna |
+| SRAM address pins | 40 ps, the macro's limit | 6 of 54 pins over 40 ps at the slow corner (at most 40.5 ps), at most 27.6 ps typical and 22.1 ps fast; a listed macro-pin exception | `signoff/orf.toml`, `signoff` electrical |
+| static IR drop | 3% per rail | 0.23% (4.15 mV) at 93.5 mW | `signoff` power, ir |
 | DRC, LVS | clean | clean | `signoff` drc, lvs |
-| hand-off models | agree with the flat block | within 1% or 0.5 ps at every port and corner | `make check-views` |
+| hand-off models | agree with the flat block | 2,832 figures within 1% or 0.5 ps at every port and corner | `make check-views` |
 
 ## Build and test
 
@@ -150,22 +147,22 @@ closed); RTL of every unit at full size, frozen at 40a787b; reference model,
 testbench (12 runs) and standing internal checks; constraints by mode; the flow
 from RTL to GDS with scan chains, clock trees sized by load at the routed wire
 figure, the trunk routing stage, the repair stage in the chain and hand-off
-views; placement spread over the corridor; setup and
-hold in every mode and corner, data transitions, capacitance, antennas,
-register clock-pin slew and insertion delay on the routed layout; the layout
-repeats byte for byte from an empty build; CI with coverage.
+views; placement spread over the corridor; setup and hold in every mode and
+corner, data transitions, capacitance, antennas, clock-tree slew within 0.4 ns
+at every corner, clock trunks on met4 and met5, register clock-pin slew and
+insertion delay on the routed layout; release 1.1 signed off with every own
+check passing on the same run; CI with coverage.
 
 Open:
-- The `--release` run of release 1.1 (d46a13c), and the models-against-block
-  check and its negative case in its `make signoff`, had not finished at
-  landing.
-- The integration notes' tables (insertion and model comparison) are still
-  those of release 1.0; the views in `views/` are release 1.1's.
-- The SRAM address pins: on the trunk build 6 of the 54 pins read over the
+- A rebuild of d46a13c from an empty build folder (`make signoff` in a second
+  clean clone, 8 threads) was still running when these figures were written.
+  The layout of release 1.0 repeated byte for byte from an empty build (record
+  "Release run"); for release 1.1 that is not shown yet.
+- The SRAM address pins: on release 1.1, 6 of the 54 pins read over the
   macro's 40 ps (10% to 90%) at the slow corner, at most 40.5 ps, and every pin
-  meets it at the typical and fast corners. No cell arrangement tried meets it
-  with margin at the slow corner, so the pins stay a listed macro-pin
-  exception.
+  meets it at the typical and fast corners (sign-off's electrical check reads
+  the same figures). No cell arrangement tried meets it with margin at the slow
+  corner, so the pins stay a listed macro-pin exception.
 - The internal checks bind into the RTL, which sign-off's bench does not allow
   (bench/inside), so they run in the project's own bench build and in CI, not
   in sign-off's bench, gate-level or mutant runs. The six mutant survivors

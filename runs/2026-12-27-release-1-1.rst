@@ -151,9 +151,36 @@ own checks, and the second run confirms both checks pass.
 Rebuild from an empty build folder
 ----------------------------------
 
-A second clean clone at d46a13c, with an empty build folder, runs ``make
-signoff`` at 8 threads. It had reached the repair stage when this record was
-written; its outcome is not part of this record yet.
+A second clean clone at d46a13c, with an empty build folder, ran ``make
+signoff`` at 8 threads, beside the runs above for its first hour. It took 2 h
+34 min: every stage from synthesis to the views in 1 h 48 min, then the sign-off
+command and the own checks. Stage times (s):
+
+.. code-block:: text
+
+   synth: 119 s floorplan: 4 s pdn: 19 s scan: 3 s global_place: 638 s
+   scan_stitch: 3 s detailed_place: 490 s cts: 196 s global_route: 596 s
+   trunk_route: 562 s detailed_route: 848 s extract: 65 s eco: 2695 s
+   finish: 160 s views_slow: 25 s views_typical: 38 s views_fast: 30 s
+
+It ended with SIGNOFF PASS (31 passed; ``rebuilt`` passes, so the views it
+wrote equal those committed) and ``make signoff: the command and every own
+check passed``. Each of the sign-off report's 87 figures equals the second run's
+above, but for the bench's wall time. Against the build of the runs above
+(``cmp``):
+
+* the netlist, the placed, globally routed, trunk-routed, detailed-routed and
+  repaired databases, the final database and netlist, the three timing models
+  and the abstract are byte for byte equal;
+* the tree stage's database differs in 3 bytes, inside the record of one
+  instance (``u_axis_in/_1197_``); the global route database made from it is
+  byte for byte equal, so nothing after it carries the difference. Its cause
+  was not looked into;
+* the parasitics differ only in their ``*DATE`` line, and the GDS only in its
+  time stamps: KLayout's layout comparison finds the two GDS files equal
+  (349 cells each).
+
+So release 1.1 repeats from committed files and an empty build folder.
 
 Not run
 -------

@@ -220,3 +220,13 @@ clean checkout.
      - DRC, LVS, antenna pass; trunk check passes; clock-tree slew 0.358 ns; models agree
      - 627,442 µm² of cells, 93.5 mW
      - release 1.1 sign-off
+   * - release 1.1 rebuilt from an empty build folder, ``make signoff`` in a second clean clone, SIGNOFF PASS, every own check passes
+     - d46a13c (flow of fa27795)
+     - GDS, sign-off
+     - +0.692
+     - 0
+     - +0.047
+     - 0 (global route)
+     - every database byte for byte equal to the release build's from global route on; GDS equal by KLayout's comparison
+     - 627,442 µm² of cells, 93.5 mW
+     - release 1.1 sign-off

@@ -29,8 +29,10 @@ most 0.358 ns at the slow corner), trunk layers (every trunk wire on met4 or met
 beyond pin access), the models against the flat block, and the negative cases
 of the own checks, the clock checks and the models check. `signoff run
 signoff/orf.toml --release` on the same build gave SIGNOFF PASS with the release
-bars, 31 checks passed. Figures in the table below come from these runs (record
-"Release 1.1 sign-off").
+bars, 31 checks passed. A third `make signoff`, in a second clean clone of
+d46a13c from an empty build folder, passed the same way in 2 h 34 min and
+rebuilt the same databases and views. Figures in the table below come from
+these runs (record "Release 1.1 sign-off").
 
 **RTL freeze** is declared at commit 40a787b, the last change to `rtl/`. The
 outline is fixed with it and stands as a limit: die 2594.4 x 1863.2 um
@@ -95,8 +97,8 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   beside synthesis, floorplan and global placement, then `signoff run --early`
   on the placed database, the floorplan check, the aging-derate check, the
   four-state reset check, the internal checks, scan shift, and the negative
-  test of every own check. `.ci/run` passed in a clean clone of commit ad549bc
-  with an empty HOME in 1,083 s (18 min 3 s), beside a sign-off run.
+  test of every own check. `.ci/run` passed in a clean clone of commit 5ddf859
+  with an empty HOME in 1,207 s (20 min 7 s), beside a rebuild of the block.
 - `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`,
   `make cts`, `make trunks`, `make route`, `make final`, `make gds` build the
   stages into `build/orf/`. The trunk stage (`make trunks`,
@@ -121,7 +123,7 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   internal checks and their planted faults, scan shift on the final netlist,
   insertion delay and skew, clock-net slew, trunk layers, the hand-off models
   against the flat block, and the negative case of each), and fails if any of
-  them failed. From empty it takes about two hours at 8 threads.
+  them failed. From empty it took 2 h 34 min at 8 threads for release 1.1.
   `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. Items
   not met yet are listed in `signoff/pending` with their figure and cause.
 
@@ -151,13 +153,11 @@ views; placement spread over the corridor; setup and hold in every mode and
 corner, data transitions, capacitance, antennas, clock-tree slew within 0.4 ns
 at every corner, clock trunks on met4 and met5, register clock-pin slew and
 insertion delay on the routed layout; release 1.1 signed off with every own
-check passing on the same run; CI with coverage.
+check passing on the same run, and repeated from an empty build folder with
+the same databases and sign-off figures (record "Release 1.1 sign-off"); CI
+with coverage.
 
 Open:
-- A rebuild of d46a13c from an empty build folder (`make signoff` in a second
-  clean clone, 8 threads) was still running when these figures were written.
-  The layout of release 1.0 repeated byte for byte from an empty build (record
-  "Release run"); for release 1.1 that is not shown yet.
 - The SRAM address pins: on release 1.1, 6 of the 54 pins read over the
   macro's 40 ps (10% to 90%) at the slow corner, at most 40.5 ps, and every pin
   meets it at the typical and fast corners (sign-off's electrical check reads

@@ -103,8 +103,8 @@ strap ends. The table is printed by ``make pin-table``.
      - 982.1
 
 Signals inside the block use met1 to met4, met5 carries the power straps, and the
-clock trunks run on met4 and met5 at double width. The abstract obstructs met1 to met5 over the whole block, so
-the chip routes no wire across it.
+clock trunks run on met4 and met5 at double width. The abstract obstructs met1
+to met5 over the whole block, so the chip routes no wire across it.
 
 Clocks
 ------

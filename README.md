@@ -44,8 +44,10 @@ block (cells, taps and macros over the core, fill left out).
 Release 1.1 is commit d46a13c. It adds the trunk routing stage and the clock
 tree at the routed wire figure, and its views are in `views/`. Commits after it
 change text only: records, the integration notes' tables printed from its
-build, the README, and the SRAM address-pin reason in `signoff/orf.toml`, which
-gained its routed figures.
+build, the README, the SRAM address-pin reason in `signoff/orf.toml`, which
+gained its routed figures, and the removal of the two project-own rows
+(`clock_slew`, `trunk_layers`) from `signoff/pending`, which the sign-off
+command does not read, once their checks had passed.
 
 Release 1.0 is commit d8cf8f0 and stays buildable there. There `make signoff`
 gave SIGNOFF PASS from the command and failed on the own checks clock-slew and

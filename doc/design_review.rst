@@ -7,7 +7,9 @@ timing budgets across boundaries and corners, clocks, power and the design's own
 hazards) and reported only faults that they could show with a failing case.
 Every finding was then fixed in the specification or kept with a written reason.
 R1 to R13 come from the first review, S1 to S4 from a second review of the same
-plan, and R14 was found while the specification was written.
+plan, and W1 was found while the specification was written. R14 to R16 come from
+the review of the half-rate converter of release 1.2, and have a table of their
+own below.
 
 Findings
 --------
@@ -229,7 +231,7 @@ passes.
      - malformed (every repair, with output framing and the
        ``EMPTY`` count checked)
      - covered: the named runs pass
-   * - R14
+   * - W1
      - With six ring rows, a row freed one beam step ahead must be read,
        converted and written within that step. The SRAM and converter take
        about 25 cycles, and a step lasts 20 cycles at five lanes, so a bubble
@@ -244,6 +246,59 @@ passes.
        seven-lane bench run recorded in runs/
      - covered at four lanes by workload; at seven lanes 7.164 cycles a
        point in a unit-level run, still open there
+
+Release 1.2: converter at half rate
+-----------------------------------
+
+The converter was 20,378 of 59,381 synthesized cells at release 1.1, because it
+took a point every cycle while four lanes need ten points in a 26-cycle beam
+step. Release 1.2 shares one rotation datapath between the two rotations and
+takes a point every second cycle. The review of that plan found these faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+     - status
+   * - R14
+     - A shared rotation of eight banks of two iterations with a plain holding
+       register drops iteration 15 of each rotation, so every point differs
+       from the bit-exact model. A ninth double bank instead brings the
+       re-entry onto an even cycle, where it meets the next new point.
+     - high
+     - The fold bank runs iteration 0, seven banks run two iterations, and a
+       bank after them runs iteration 15 for either pass. The elevation pass
+       re-enters the fold bank on the parity that new points never use.
+       Latency 21 (specification, Unit operation, Converter).
+     - the twelve bench runs against the model on the RTL, the synthesized
+       and the final netlist, at four lanes, and the RTL at five lanes
+     - STATUS_R14
+   * - R15
+     - The plan gave the fill budget as one beam step, 26 cycles at four
+       lanes. A package rule coded from it would pick the full-rate converter
+       and recover nothing, and with six ring rows a half-rate row would be
+       6 cycles late at every beam step.
+     - medium
+     - Seven ring rows, as built. The budget is five centres,
+       ``5*ceil(49/LANES)`` cycles, against a fill count of 45 and a margin of
+       4 (specification, Converter rate and fill budget).
+     - workload (``cycles_per_point`` 13.000), the internal checks' load
+       latency and hand-over margin in every run, the unit cell table
+     - STATUS_R15
+   * - R16
+     - At seven lanes the budget is 35 cycles and a full-rate row needs about
+       35 with a centre re-read among its reads, so 7.16 cycles a point
+       remains against 7.
+     - medium
+     - No change at four lanes. Listed as a limit of the seven-lane count,
+       with an eighth ring row as its fix.
+     - the bench built at seven lanes (``LANES=7`` internal checks)
+     - STATUS_R16
 
 Later changes
 -------------

@@ -22,7 +22,7 @@ Data flow
                                                       |
                           orf_window_loader <---------+
                                  |
-                          orf_converter (CORDIC, 1 point/cycle)
+                          orf_converter (CORDIC, 1 point every 2 cycles)
                                  |
                           orf_window_array (7 ring rows x 10 points)
                                  |  lane muxes, centre copies
@@ -228,19 +228,15 @@ range 0.
 
 The register array holds seven rows of ten Cartesian points, one row per beam
 (five columns, two returns), used as a ring. Five rows form the window and two
-are being filled. The row that held
-beam ``b-2`` is handed over at the issue of centre (``b``, 1), the last centre that
-reads it, and is loaded with beam ``b+5``, which the window first needs at beam
-``b+3``, two beam steps later. The hand-over can come before the lanes have read
-the row for that centre, because a new point takes at least
-``CONVERTER_LATENCY + 4`` cycles (24) from its read request to the ring, while
-the lanes are done with the row within ``ceil(49/LANES)`` cycles (13 at most).
-The second filling row is needed because a point takes about 25 cycles from its
-read request to the ring (three for the SRAM, the converter's pipeline, and the
-registers around them), while a beam step lasts only ``2*ceil(49/LANES)``
-cycles, 26 at four lanes and 20 at five. Loading ten points into a row two beam steps before it
-is needed therefore leaves no bubble for 4 to 6 lanes. At 7 lanes a beam step is 14 cycles, and a bubble of about 2.3 cycles
-appears at each beam step there (7.16 cycles a point).
+are being filled. The row that held beam ``b-2`` is handed over at the issue of
+centre (``b``, 1), the last centre that reads it, and is loaded with beam
+``b+5``, which the window first needs at centre (``b+3``, 0). That leaves five
+centres, ``5*ceil(49/LANES)`` cycles (65 at four lanes), between the hand-over
+and the issue that needs the row. The hand-over can come before the lanes have
+read the row for that centre, because a new point takes at least
+``CONVERTER_LATENCY + 4`` cycles (25 with the half-rate converter) from its read
+request to the ring, while the lanes are done with the row within
+``ceil(49/LANES)`` cycles (13 at most).
 
 From the hand-over at centre (123, 1) on, the rows handed over would be loaded
 with beams 128 to 132, which do not exist, so the loader fills those ring rows
@@ -255,6 +251,66 @@ no further input comes.
 In cycle ``j`` of a centre (``j = 0`` to ``ceil(49/LANES)-1``), lane ``i`` takes
 neighbour ``n = j*LANES + i``. A lane whose ``n`` is 49 or more is idle in that
 cycle and gives no hit.
+
+Converter rate and fill budget
+------------------------------
+
+Four lanes need ten points every beam step of 26 cycles, so the converter is
+built at half rate, taking a point on every second cycle, where the row fill
+allows it. A row is issued on twenty load cycles (``2*ROW_POINTS``), and its
+last point reaches the ring ``CONVERTER_LATENCY + 4`` cycles after its read
+request: the request register, three cycles of SRAM and tracking, and 21 in the
+converter. This fill count of 45 cycles must fit in the five centres from the
+hand-over with ``FILL_MARGIN`` cycles to spare:
+
+.. code-block:: text
+
+   half rate  if  2*ROW_POINTS + HALF_RATE_LATENCY + 4 + FILL_MARGIN <= 5*ceil(49/LANES)
+                  20 + 21 + 4 + 4 = 49 cycles
+
+``FILL_MARGIN`` is 4 cycles. It covers the wait of up to one cycle for a load
+cycle after the credit returns, the credit register, the register of the row's
+loaded flag, and one spare cycle. The package derives ``CONVERTER_INTERVAL``
+and ``CONVERTER_LATENCY`` from ``LANES`` by this rule:
+
+.. list-table:: Converter form by lane count
+   :header-rows: 1
+
+   * - lanes
+     - cycles a centre
+     - budget, cycles
+     - converter
+     - latency
+     - throughput, cycles a point
+   * - 4
+     - 13
+     - 65
+     - half rate, margin 20
+     - 21
+     - 13
+   * - 5
+     - 10
+     - 50
+     - half rate, margin 5
+     - 21
+     - 10
+   * - 6
+     - 9
+     - 45
+     - full rate
+     - 20
+     - 9
+   * - 7
+     - 7
+     - 35
+     - full rate
+     - 20
+     - 7.16
+
+At seven lanes a full-rate row needs about 35 cycles, one of them given to a
+centre re-read among its reads, so a bubble of about 2.3 cycles remains at each
+beam step (7.16 cycles a point against 7). An eighth ring row would remove it.
+Four lanes are built.
 
 Throughput
 ----------
@@ -377,13 +433,17 @@ at a time, in the order (column −2 to +2, return 0 and 1). Each point is read,
 marked absent, padded without a read, or waits until it is written or until it
 is known whether its column belongs to the frame. Reads and absent points pass
 through a three-stage tracking pipe that matches the SRAM's latency, then enter
-the converter with a tag of present bit, ring row and position. When position 9
+the converter with a tag of present bit, ring row and position. With the
+half-rate converter, window loads are requested only on every second cycle
+(the load cycles) and centre re-reads only on the cycles between, so a row takes
+20 cycles to issue and a re-read never costs a load. With the full-rate
+converter a load can go out every cycle and a re-read goes first. When position 9
 of a row leaves the converter, that ring row is marked loaded. A row is started
 only with a credit. There are five credits at first (beams 0 to 4), and one comes
 back, with its row's loaded flag cleared, when centre (``b``, 1) issues.
 
 The next centre's own word is read again from the SRAM when the current centre
-issues, with priority over the window loads. Its range goes to the radius unit,
+issues, or on the next cycle where the issue falls on a load cycle. Its range goes to the radius unit,
 and the word, its output framing bits and its minimum support go into a
 three-entry queue. A centre issues when the radius has had ``RADIUS_LATENCY``
 cycles, the previous centre is in its last cycle, the rows of beams ``b-2`` to
@@ -400,12 +460,31 @@ cycle always want the same column, at any lane count from 4 to 7. Each lane then
 picks one of fourteen row and return pairs. Both selects are registered one
 cycle ahead.
 
-**Converter.** Inputs are registered in the first stage. The elevation
-rotation takes stages 2 to 10 and the azimuth rotation stages 10 to 18, each
-with its angle path one stage ahead of its x and y adders and at most two adders
-in series a stage. The gain multiplies are signed-digit shift-add trees in
-stages 19 and 20. The rotations need only 22 and 23 bits, which was checked
-over every angle at range 65535, and the residual angle loses two bits a stage.
+**Converter.** The half-rate form has one rotation datapath, 23 bits wide,
+that serves both rotations. Bank 1 registers the inputs. Bank 2 folds the angle
+into −90 to +90 degrees and runs iteration 0, banks 3 to 9 run two iterations
+each, and bank 10 runs iteration 15. A new point enters the fold bank only on
+cycles of one parity, which the loader's load cycles set, with source 16·range
+and the elevation. Its elevation result leaves
+bank 10 on a cycle of the other parity and enters the fold bank again on the
+next cycle with the azimuth, which nothing else claims, since new points come
+only every second cycle. So no bank ever holds two points, and no arbitration is
+needed. Each bank carries a side word beside x and y, the azimuth on the
+elevation pass and the elevation's y (which gives z) on the azimuth pass. After
+the azimuth pass leaves bank 10, the gain products for x, y and z are formed in
+bank 20 and rounded and saturated in bank 21, so the latency is 21 cycles. The
+elevation rotation at 23 bits gives the same values as at 22, because they stay
+within 22 bits at every iteration, which was checked over every angle at range
+65535.
+
+The full-rate form, built at six and seven lanes, has a datapath for each
+rotation. The elevation rotation takes banks 2 to 10 and the azimuth rotation
+banks 10 to 18, and the gain products and result take banks 19 and 20, for a
+latency of 20.
+
+In both forms the angle path runs a bank ahead of the x and y adders, a bank
+holds at most two adders in series, and the residual angle loses two bits a
+bank. The gain multiplies are signed-digit shift-add trees.
 
 **Radius, lanes and support counter.** The radius unit registers its inputs,
 forms k·range, squares both candidates and lets the compare pick one. A lane

@@ -2,7 +2,11 @@
 package orf_pkg;
 
   // sizing
+`ifdef ORF_LANES
+  localparam int LANES = `ORF_LANES;
+`else
   localparam int LANES = 4;
+`endif
   localparam int CYCLES_PER_CENTRE = (49 + LANES - 1) / LANES;
   localparam int NEIGHBOURS = 49;
 
@@ -59,8 +63,18 @@ package orf_pkg;
     endcase
   endfunction
 
+  // Converter form. The half-rate converter takes a point every second cycle and needs 2*ROW_POINTS issue
+  // cycles and its load latency to fill a ring row. It is built where that fits in the five centres between a
+  // row's hand-over and the issue that needs it, with FILL_MARGIN cycles to spare.
+  localparam int FULL_RATE_LATENCY = 20;
+  localparam int HALF_RATE_LATENCY = 21;
+  localparam int FILL_BUDGET = 5 * CYCLES_PER_CENTRE;
+  localparam int FILL_MARGIN = 4;
+  localparam int HALF_RATE_FILL = 2 * ROW_POINTS + HALF_RATE_LATENCY + 4;
+  localparam int CONVERTER_INTERVAL = (HALF_RATE_FILL + FILL_MARGIN <= FILL_BUDGET) ? 2 : 1;
+
   // unit latencies in clk_core cycles, input register to output register
-  localparam int CONVERTER_LATENCY = 20;
+  localparam int CONVERTER_LATENCY = (CONVERTER_INTERVAL == 2) ? HALF_RATE_LATENCY : FULL_RATE_LATENCY;
   localparam int RADIUS_LATENCY = 3;
   localparam int LANE_LATENCY = 5;
 

@@ -1,7 +1,8 @@
 // The loader walks each centre column's window one beam row of ten points at a time, reads every point that is
 // written and inside the frame, and sends it through the converter to the ring row named in its tag. A new row starts
-// only when a credit shows that no centre still reads the ring row it reuses. The sequencer keeps the next centre
-// prepared (its word re-read, its radius computed), issues it once its rows are loaded, and steps the lane
+// only when a credit shows that no centre still reads the ring row it reuses. With the half-rate converter, window
+// loads go out on every second cycle and the centre re-reads on the cycles between. The sequencer keeps the next
+// centre prepared (its word re-read, its radius computed), issues it once its rows are loaded, and steps the lane
 // multiplexers through the neighbour order while the centre words wait in a queue for their support counts.
 module orf_window_loader
   import orf_pkg::*;
@@ -295,10 +296,32 @@ module orf_window_loader
   assign target_row = issue ? advanced_row : next_row_q;
   assign target_index = {target_beam, target_return};
   assign target_padded = slot_written[target_slot] <= {1'b0, target_index};
-  assign centre_request = (issue | !prepare_requested_q) & row_loaded_q[target_row];
+  // The half-rate converter takes a point on every second cycle only, and the centre re-reads use the others.
+  // The full-rate converter takes one every cycle, and a centre re-read goes first.
+  logic centre_cycle;
+  logic load_cycle;
 
-  // centre re-reads go first
-  assign load_step = (point_read | point_empty) & row_allowed & !centre_request;
+  if (CONVERTER_INTERVAL == 2) begin : alternate
+    logic load_phase_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        load_phase_q <= 1'b0;
+      end else begin
+        load_phase_q <= !load_phase_q;
+      end
+    end
+
+    assign load_cycle = load_phase_q;
+    assign centre_cycle = !load_phase_q;
+  end else begin : every
+    assign load_cycle = !centre_request;
+    assign centre_cycle = 1'b1;
+  end
+
+  assign centre_request = (issue | !prepare_requested_q) & row_loaded_q[target_row] & centre_cycle;
+
+  assign load_step = (point_read | point_empty) & row_allowed & load_cycle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Testbench runs with the internal checks bound into the RTL (Verilator): scripts/internal_checks.sh [tests/cases/internal_CASE.patch]
+# Testbench runs with the internal checks bound into the RTL (Verilator): [LANES=N] scripts/internal_checks.sh [tests/cases/internal_CASE.patch]
 set -euo pipefail
 cd "$(dirname "${BASH_SOURCE[0]}")/.."
 
@@ -13,6 +13,13 @@ name=rtl
 if [ -n "${case_file}" ]; then
   [ -f "${case_file}" ] || fail "${case_file} is missing"
   name="$(basename "${case_file}" .patch)"
+fi
+# another lane count than the package's, for the lane-count runs
+lane_define=()
+if [ -n "${LANES:-}" ]; then
+  [[ "${LANES}" =~ ^[4-7]$ ]] || fail "LANES=${LANES}, the design is built for 4 to 7 lanes"
+  lane_define=("-DORF_LANES=${LANES}")
+  name="${name}-lanes${LANES}"
 fi
 work="${SIMCHECKS_DIR:-build/simchecks}/internal/${name}"
 rm -rf "${work}"
@@ -66,7 +73,7 @@ grep -q 'parameter VERBOSE *= *0' "${sram_copy}" || fail "the SRAM model no long
 # Sign-off refuses a bench that reaches into the design, so the checks stay out of design.json
 # and are bound here. The C++ is built unoptimised, which halves the build and keeps the runs short.
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+    -DFUNCTIONAL -DUNIT_DELAY= "${lane_define[@]}" --x-initial unique --x-assign unique \
     --top-module "${top}" --Mdir "${work}/obj" -o bench -j "${NUM_THREADS:-8}" \
     --output-split 5000 -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" \
     "${sram_copy}" -v "${cell_dir}/primitives.v" -v "${cell_dir}/sky130_fd_sc_hd.v" \
@@ -97,6 +104,7 @@ for index in "${!runs[@]}"; do
   if grep -q '^BENCH PASS$' "${log}" && ! grep -qE 'BENCH FAIL|%Error' "${log}"; then
     grep -q 'internal checks over' "${log}" || fail "${run}: no internal check was bound, log in ${log}"
     grep -h 'internal checks over' "${log}"
+    grep -h '^FIGURE cycles_per_point' "${log}" || true
   else
     failed=$((failed + 1))
     echo "${run}: failed, log in ${log}"

@@ -194,10 +194,12 @@ module orf_converter
     // banks, 20 partial products and 21 result.
     localparam int WIDTH = AZIMUTH_WIDTH;
 
-    // adder forms, chosen from the placed slow-corner timing of each bank
+    // Adder forms, from the slow-corner timing of the placed converter with Kogge-Stone throughout. The pair
+    // banks, two adders in series, had -0.27 to +1.5 ns before repair and keep it. The fold and iteration-15
+    // banks had 1.7 ns or more, and the angle path 2.0 ns, so they take the sparsest form.
     localparam int PAIR_FORM = KOGGE_STONE;
-    localparam int ANGLE_FORM = KOGGE_STONE;
-    localparam int SINGLE_FORM = KOGGE_STONE;
+    localparam int ANGLE_FORM = BRENT_KUNG;
+    localparam int SINGLE_FORM = BRENT_KUNG;
 
     function automatic logic signed [WIDTH-1:0] add_or_subtract(input logic signed [WIDTH-1:0] augend,
                                                                 input logic signed [WIDTH-1:0] addend,

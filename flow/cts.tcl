@@ -515,6 +515,11 @@ foreach clock {clk_core clk_cfg} {
 }
 write_db $out/tree.odb
 
+# No mirroring after this repair. Its greedy order follows where the new
+# nets lie in memory, so one cell came out flipped differently in two builds
+# of one commit, and the legaliser in global routing resets every cell but
+# the locked trunk cells anyway.
+
 # Timing repair at both corners, hold in func and shift. The scan enable is
 # constant in both modes, so its tree is repaired with the case lifted.
 unset_case_analysis [get_ports scan_en]
@@ -523,7 +528,6 @@ read_corner_timing
 repair_timing -setup -max_utilization $utilization_max_pct
 repair_hold
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies

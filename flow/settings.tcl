@@ -42,9 +42,9 @@ set utilization_pct 46
 # Highest placed utilization that the later stages can route
 set utilization_max_pct 60
 set aspect_ratio 1.4
-# The outline follows the synthesized area until RTL freeze fixes the core
-# here as {width height} in um.
-set core_size {}
+# Core fixed at RTL freeze, {width height} in um, so that a smaller netlist
+# keeps the outline and the pins (die 2594.4 x 1863.2 um).
+set core_size {2564.04 1825.12}
 set core_margin 15.0
 set west_channel 60.0
 set trunk_channel 100.0

@@ -80,3 +80,12 @@ built = "build/orf/handoff/orf.lef"
 [[rebuilt]]
 committed = "views/orf_*.lib"
 built = "build/orf/handoff/orf_*.lib"
+
+# Dual-return twins that name one point by two fold paths, (r, e, a) and (r, 32768 - e, a + 32768),
+# with a radius that only such twins meet: a converter fault that moves a point by more than a few
+# units flips a hit here, while the main bench's scenes can absorb it
+[[extra_bench]]
+top = "orf_scene_tb"
+files = ["tb/orf_model_pkg.sv", "tests/orf_scene_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]

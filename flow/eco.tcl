@@ -167,21 +167,30 @@ proc read_markers {report} {
 # come unchanged from the trunk stage, and the router flags met4 spacing
 # inside a double-width trunk once it is read back (seven such markers on
 # the first routed layout with held trunks). Every other marker is.
+# A marker between held trunks and the supply straps is none of the router's
+# to mend, since it may move neither, and routing it again left no guide
+# (DRT-0626). Such markers are printed and left to sign-off's DRC.
 proc new_markers {report} {
   set found {}
-  set trunks [lmap net [trunk_nets] {$net getName}]
+  set held [concat [lmap net [trunk_nets] {$net getName}] $::power_net $::ground_net]
   foreach marker [read_markers $report] {
     if {[dict exists $::baseline_markers [lrange $marker 0 2]]} {
       continue
     }
     set other 0
+    set supply 0
     foreach source [lindex $marker 3] {
-      if {![string match net:* $source] || [string range $source 4 end] ni $trunks} {
+      set name [string range $source 4 end]
+      if {![string match net:* $source] || $name ni $held} {
         incr other
+      } elseif {$name eq $::power_net || $name eq $::ground_net} {
+        incr supply
       }
     }
     if {$other > 0} {
       lappend found $marker
+    } elseif {$supply > 0} {
+      puts "eco: marker between a held trunk and a supply strap, left to sign-off's DRC: $marker"
     }
   }
   return $found
@@ -496,6 +505,9 @@ switch $step {
       # The nets named in the markers are routed again in a fresh session
       set cleared [clear_marker_nets $out/drc.rpt 1]
       puts "eco: round $round, pass $pass, $markers markers, routing of $cleared nets removed"
+      if {$cleared == 0} {
+        error "eco: $markers markers on nets that the router may not route again, listed in $out/drc.rpt"
+      }
       route_globally $round
     }
     global_connect

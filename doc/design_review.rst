@@ -254,6 +254,7 @@ The converter was 20,378 of 59,381 synthesized cells at release 1.1, because it
 took a point every cycle while four lanes need ten points in a 26-cycle beam
 step. Release 1.2 shares one rotation datapath between the two rotations and
 takes a point every second cycle. The review of that plan found these faults.
+The runs named here are those of commit edcf5c0 and its release build.
 
 .. list-table::
    :header-rows: 1
@@ -276,8 +277,12 @@ takes a point every second cycle. The review of that plan found these faults.
        re-enters the fold bank on the parity that new points never use.
        Latency 21 (specification, Unit operation, Converter).
      - the twelve bench runs against the model on the RTL, the synthesized
-       and the final netlist, at four lanes, and the RTL at five lanes
-     - STATUS_R14
+       and the final netlist, at four lanes, and the RTL at five lanes; the
+       twin bench (``tests/orf_scene_tb.sv``), which draws points at range
+       65535 and in every octant of both angles
+     - closed: twelve of twelve runs pass on the RTL at four and five
+       lanes, and on the synthesized and final netlists in the release
+       build's sign-off; the twin bench passes four of four
    * - R15
      - The plan gave the fill budget as one beam step, 26 cycles at four
        lanes. A package rule coded from it would pick the full-rate converter
@@ -289,7 +294,9 @@ takes a point every second cycle. The review of that plan found these faults.
        4 (specification, Converter rate and fill budget).
      - workload (``cycles_per_point`` 13.000), the internal checks' load
        latency and hand-over margin in every run, the unit cell table
-     - STATUS_R15
+     - closed: 13.000 cycles a point; every run loads in 25 cycles and
+       rewrites a ring point at least 25 cycles after its last read,
+       against a margin of 12
    * - R16
      - At seven lanes the budget is 35 cycles and a full-rate row needs about
        35 with a centre re-read among its reads, so 7.16 cycles a point
@@ -298,7 +305,8 @@ takes a point every second cycle. The review of that plan found these faults.
      - No change at four lanes. Listed as a limit of the seven-lane count,
        with an eighth ring row as its fix.
      - the bench built at seven lanes (``LANES=7`` internal checks)
-     - STATUS_R16
+     - open at seven lanes: 7.164 cycles a point, the other eleven runs
+       pass; four lanes are built
 
 Later changes
 -------------

@@ -230,3 +230,53 @@ clean checkout.
      - every database byte for byte equal to the release build's from global route on; GDS equal by KLayout's comparison
      - 627,442 µm² of cells, 93.5 mW
      - release 1.1 sign-off
+   * - converter at half rate, Kogge-Stone throughout, synthesis and placement
+     - c6287df
+     - detailed placement
+     - -0.541
+     - -3.397
+     - not run
+     - not run
+     - not run
+     - converter 12,724 cells, block 52,062 synthesized; converter +0.030 ns at worst
+     - release 1.2: converter at half rate
+   * - Brent-Kung in the fold, iteration-15 and angle adders, synthesis and placement
+     - 465f933, 09c2daa
+     - detailed placement
+     - -0.794 (converter pair bank 2)
+     - -7.306
+     - not run
+     - not run
+     - not run
+     - converter 12,588 cells, block 52,031 synthesized; fold bank +1.376 ns, angle path +1.550 ns
+     - release 1.2: converter at half rate
+   * - function checks of the half-rate RTL (``--only design,bench,coverage,mutants``)
+     - 465f933, edcf5c0
+     - sign-off function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants 25 of 30 with the held bench; 26 of 30 with the twin bench beside it; 18 of 20 control
+     - release 1.2: converter at half rate
+   * - bench at five and seven lanes, internal checks bound
+     - edcf5c0
+     - RTL simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - five lanes 12 of 12, 10.000 cycles a point; seven lanes 11 of 12, workload 7.164 against 7
+     - release 1.2: converter at half rate
+   * - first release-1.2 build, ``make signoff`` in a clean clone
+     - edcf5c0, then b2a5861
+     - repair stage stopped (DRT-0626); after the fix, GDS and sign-off
+     - +0.716
+     - 0
+     - +0.027
+     - 0 (global route)
+     - DRC, LVS, antenna pass; SIGNOFF FAIL on rebuilt alone (views of 1.1 committed); clock-slew 0.401 ns
+     - 570,831 µm² of cells, 93.7 mW
+     - release 1.2: converter at half rate

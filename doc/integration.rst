@@ -8,12 +8,14 @@ corner, the scan-inserted netlist, the parasitics and the constraints of both
 modes. This note says what the chip must provide at the block's pins and what it
 can rely on there.
 
-Every figure below comes from the build of release 1.1 (commit d46a13c, its
-``make signoff`` run in a clean clone at 8 threads) unless it names another run,
+Every figure below comes from the build of release 1.2 (commit 60a0765, its
+``make signoff`` run in a clean clone from an empty build folder at 8 threads)
+unless it names another run,
 and is printed by the script or make target named beside it. The layout will be
 rebuilt, so the figures of a later run are those that the same targets print for
 it, and this note is brought up to date from them. The views in ``views/`` come
-from the same build. The views of release 1.0 are those of commit d8cf8f0.
+from the same build. The views of release 1.1 are those of commit d46a13c, and
+those of release 1.0 of commit d8cf8f0.
 
 Pins
 ----
@@ -136,48 +138,48 @@ own port budgets count from the mean. The table is printed by
      - macro clock pins (ns)
    * - ``clk_core``
      - slow
-     - 2.211
-     - 2.621
-     - 2.985
-     - 2.248 to 2.713
+     - 2.033
+     - 2.522
+     - 2.936
+     - 2.307 to 2.710
    * - ``clk_core``
      - typical
-     - 1.207
-     - 1.453
-     - 1.625
-     - 1.248 to 1.511
+     - 1.116
+     - 1.399
+     - 1.598
+     - 1.290 to 1.504
    * - ``clk_core``
      - fast
-     - 0.804
-     - 0.977
-     - 1.087
-     - 0.844 to 1.017
+     - 0.750
+     - 0.941
+     - 1.061
+     - 0.871 to 1.013
    * - ``clk_cfg``
      - slow
-     - 2.331
-     - 2.355
-     - 2.375
+     - 2.294
+     - 2.356
+     - 2.414
      - none
    * - ``clk_cfg``
      - typical
-     - 1.279
-     - 1.292
-     - 1.307
+     - 1.265
+     - 1.286
+     - 1.303
      - none
    * - ``clk_cfg``
      - fast
      - 0.850
+     - 0.859
      - 0.865
-     - 0.880
      - none
 
 The specification allows 3.5 ns of insertion delay at the slow corner. From an
-ideal edge the latest ``clk_core`` register is at 2.985 ns. The block's own
+ideal edge the latest ``clk_core`` register is at 2.936 ns. The block's own
 insertion check (``scripts/clock_report.tcl``) drives the pin through the
 ``sky130_fd_sc_hd__buf_2`` of the port budgets and applies the 1.09 late derate,
-and reads 3.376 ns, within the limit. The mean ``clk_cfg`` register is about
-0.25 ns earlier than the mean ``clk_core`` register at the slow corner by that
-check (0.27 ns from an ideal edge, in the table).
+and reads 3.325 ns, within the limit. The mean ``clk_cfg`` register is about
+0.14 ns earlier than the mean ``clk_core`` register at the slow corner by that
+check (0.17 ns from an ideal edge, in the table).
 
 Resets
 ------
@@ -263,53 +265,53 @@ The chains, traced from the routed database by ``scripts/scan_chains.tcl``
    * - ``scan_in[0]``
      - ``scan_out[0]``
      - ``clk_core``
-     - 1290
+     - 1208
      - ``u_sram_angle_0/address_inverted_q[8]$_DFF_P_``
-     - ``u_sram_angle_1/address_inverted_q[8]$_DFF_P_``
+     - ``u_sram_angle_0/read_data[27]$_DFFE_PP_``
    * - ``scan_in[1]``
      - ``scan_out[1]``
      - ``clk_core``
-     - 1290
-     - ``u_sram_angle_1/write_data_q[8]$_DFF_P_``
-     - ``u_sram_angle_1/write_data_q[15]$_DFF_P_``
+     - 1209
+     - ``u_sram_angle_0/read_data[29]$_DFFE_PP_``
+     - ``u_sram_angle_1/address_inverted_q[8]$_DFF_P_``
    * - ``scan_in[2]``
      - ``scan_out[2]``
      - ``clk_core``
-     - 1290
-     - ``u_sram_angle_2/write_data_q[0]$_DFF_P_``
-     - ``u_sram_angle_1/read_data[21]$_DFFE_PP_``
+     - 1209
+     - ``u_sram_angle_1/write_data_q[9]$_DFF_P_``
+     - ``u_sram_angle_1/write_data_q[28]$_DFF_P_``
    * - ``scan_in[3]``
      - ``scan_out[3]``
      - ``clk_core``
-     - 1290
-     - ``u_sram_angle_2/write_data_q[1]$_DFF_P_``
-     - ``u_converter/tag_q[0][34]$_DFF_P_``
+     - 1208
+     - ``u_sram_angle_1/read_data[24]$_DFFE_PP_``
+     - ``u_sram_angle_1/read_data[30]$_DFFE_PP_``
    * - ``scan_in[4]``
      - ``scan_out[4]``
      - ``clk_core``
-     - 1290
+     - 1209
+     - ``u_axis_in/column_count_q[6]$_SDFFE_PN0P_``
      - ``u_sram_angle_2/address_inverted_q[8]$_DFF_P_``
-     - ``u_sram_angle_2/write_data_q[9]$_DFF_P_``
    * - ``scan_in[5]``
      - ``scan_out[5]``
      - ``clk_core``
-     - 1290
-     - ``u_sram_angle_2/write_data_q[23]$_DFF_P_``
-     - ``u_axis_in/spare_config_q[15]$_DFFE_PP_``
+     - 1209
+     - ``u_sram_angle_2/write_data_q[11]$_DFF_P_``
+     - ``u_sram_angle_2/read_data[24]$_DFFE_PP_``
    * - ``scan_in[6]``
      - ``scan_out[6]``
      - ``clk_core``
-     - 1291
-     - ``u_reset_core.stage1_q$_DFF_P_``
-     - ``u_axis_out/running_empty_q[31]$_SDFF_PP0_``
+     - 1210
+     - ``u_axis_in/clear_seen_q[3]$_SDFF_PN0_``
+     - ``u_reset_core.stage2_q$_DFF_P_``
    * - ``scan_in[7]``
      - ``scan_out[7]``
      - ``clk_cfg``
      - 81
-     - ``u_axil_regs/s_axil_rvalid$_SDFFE_PN0P_``
-     - ``u_axil_regs/s_axil_rdata[17]$_SDFFCE_PN0P_``
+     - ``u_axil_regs/s_axil_rdata[8]$_SDFFCE_PN0P_``
+     - ``u_axil_regs/s_axil_rdata[20]$_SDFFCE_PN0P_``
 
-The chains hold every one of the 9,112 scan registers. The shift simulation of
+The chains hold every one of the 8,543 scan registers. The shift simulation of
 the stitched netlist (``make scan-shift``) shifts a pattern through every chain.
 
 Power
@@ -323,11 +325,11 @@ on each edge, and the chip's met5 grid connects there by abutment. The block's
 drop analysis is fed at these strap ends alone, so the chip must bring both
 edges to its supply.
 
-Sign-off measured a static drop of 0.23% (4.15 mV) at 93.5 mW on the bench's
+Sign-off measured a static drop of 0.24% (4.31 mV) at 93.7 mW on the bench's
 workload, with 5 mW added for each SRAM. The drops of the chip's grid and the
 block's grid add. Taking the specification's 3% per rail as the budget from the
-chip's supply down to the block's cells, the block uses 7.7% of that budget and
-leaves 2.77% (about 50 mV at 1.8 V) for the chip's grid down to the strap ends.
+chip's supply down to the block's cells, the block uses 8% of that budget and
+leaves 2.76% (about 50 mV at 1.8 V) for the chip's grid down to the strap ends.
 The SRAM power comes from its typical-only Liberty view, so the drop is an
 estimate.
 
@@ -342,9 +344,10 @@ from 10% to 90%, which is 30 ps in the cells' 20% to 80% terms. A
 edge and 29 to 32 ps from any register-fed stage tried, which is 39 to 43 ps in
 the macro's terms with 3 fF of wire. Each address pin therefore has its own
 ``clkinv_16`` beside it, fed by a ``buf_16``. On the routed and extracted
-block of release 1.1, 6 of the 54 address pins read over 40 ps at the slow
-corner, at most 40.5 ps, and every pin reads at most 27.6 ps at the typical
-corner and 22.1 ps at the fast one (the flow's extraction of that build). The
+block of release 1.2, 2 of the 54 address pins read over 40 ps at the slow
+corner, at most 40.45 ps, and every pin reads at most 27.3 ps at the typical
+corner and 22.0 ps at the fast one (OpenSTA on the final database with the
+flow's extraction of each corner and the functional constraints). The
 pins are held to the constraints' 0.75 ns limit instead. The exception is inside
 the block and needs nothing from the chip.
 
@@ -473,7 +476,7 @@ views-negative-tests`` runs it on a copy of the slow model whose setup arc on
      - clock to output
      - 484
      - 0
-     - 0.0018
+     - 0.0017
    * - typical
      - insertion delay
      - 8
@@ -488,7 +491,7 @@ views-negative-tests`` runs it on a copy of the slow model whose setup arc on
      - clock to output
      - 484
      - 0
-     - 0.0012
+     - 0.0011
    * - fast
      - insertion delay
      - 8

@@ -232,6 +232,48 @@ about twice as often. Gating the input, product and
 result banks with the valid bits is the obvious next step and was not tried.
 The 43.2 mW of the macros are unchanged.
 
+Verdicts
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of 60a0765, from an empty
+build folder, took 1 h 46 min (05:34 to 07:20): 74 minutes to the views, 19
+for the sign-off command, and the rest for the own checks. Excerpts of its log:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 267 s
+   PASS  mutants      2 of 2 items passed, 563 s
+   PASS  lvs          10 of 10 items passed, 678 s
+   PASS  drc          3 of 3 items passed, 1157 s
+   SIGNOFF PASS orf: 30 passed; not applicable: frozen, levels, faults, record
+   floorplan check: 680 passed, 0 failed
+   four-state reset: PASS, 7 of 7 flop-driven control outputs unknown before reset, all 15 control outputs known for 64 clk_core cycles after the later release
+   internal checks: PASS, 12 runs
+   scan shift: PASS, 8 chains, 1338 shifts
+   clk_core: 8462 registers from 2.342 to 3.325 ns, mean 2.875 ns, skew 0.983 ns
+   clk_cfg: 81 registers from 2.665 to 2.795 ns, mean 2.732 ns, skew 0.131 ns
+   clock_report: insertion delay within 3.5 ns on every clock
+   FAIL: slow func slew 0.401 ns at clock_trunk_2_clk_core_5/A, over 0.40 ns
+   clock_slew: 2 of 6 corner and mode runs failed
+   check_trunks: every trunk wire is on met4 or met5 at double width, beyond pin access
+   negative tests: 24 passed, 0 failed
+   check_views: 2832 figures of the models agree with the flat block within 1.0% or 0.5 ps
+   make signoff: failed: clock-slew
+
+The sign-off command passed, with the record check not applicable because the
+run recorded its figures. Every own check passed but clock-net slew, and the
+negative cases of the own checks, the clock checks and the models check all
+failed as they must. ``signoff run signoff/orf.toml --release -j 6`` on the same
+build:
+
+.. code-block:: text
+
+RELEASE_EXCERPT
+
+Release 1.2 is therefore not signed off. Its two misses are listed in
+``signoff/pending`` with their figures and causes.
+
 What failed
 -----------
 

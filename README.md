@@ -22,7 +22,8 @@ converter every second cycle and shares one rotation datapath between the two
 rotations, which takes the converter from 20,378 to 12,588 synthesized cells and
 the block from 59,381 to 52,031. `make signoff` ran in a clean clone of 60a0765
 from an empty build folder at 8 threads. The sign-off command gave SIGNOFF PASS
-(RUN_VERDICT), and every own check passed but clock-net slew, which reads
+(30 checks passed; frozen, levels and faults not applicable, and record
+not applicable because the run recorded its figures), and every own check passed but clock-net slew, which reads
 0.401 ns at the slow corner on one trunk net against 0.4 ns.
 `signoff run signoff/orf.toml --release` on the same build gave RELEASE_VERDICT,
 because at the release bars the mutant check counts the held bench alone, which
@@ -99,7 +100,9 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   beside synthesis, floorplan and global placement, then `signoff run --early`
   on the placed database, the floorplan check, the aging-derate check, the
   four-state reset check, the internal checks, scan shift, and the negative
-  test of every own check. CI_SENTENCE
+  test of every own check. `.ci/run` passed in a clean clone of commit 04a42e9
+  with an empty HOME in 768 s (12 min 48 s), beside the release build's
+  sign-off run.
 - `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`,
   `make cts`, `make trunks`, `make route`, `make final`, `make gds` build the
   stages into `build/orf/`. The trunk stage (`make trunks`,
@@ -125,7 +128,7 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   insertion delay and skew, clock-net slew, trunk layers, the hand-off models
   against the flat block, and the negative case of each), and fails if any of
   them failed. From empty it took 2 h 34 min at 8 threads for release 1.1 and
-  TIME_R15 for release 1.2.
+  1 h 46 min for release 1.2.
   `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. Items
   not met yet are listed in `signoff/pending` with their figure and cause.
 

@@ -269,7 +269,14 @@ build:
 
 .. code-block:: text
 
-RELEASE_EXCERPT
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 324 s
+   FAIL  mutants      1 of 2 items passed, 709 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   PASS  lvs          10 of 10 items passed, 688 s
+   PASS  drc          3 of 3 items passed, 1293 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL orf (not signed off): 30 passed; failed: mutants; not applicable: frozen, levels, faults
 
 Release 1.2 is therefore not signed off. Its two misses are listed in
 ``signoff/pending`` with their figures and causes.

@@ -280,3 +280,23 @@ clean checkout.
      - DRC, LVS, antenna pass; SIGNOFF FAIL on rebuilt alone (views of 1.1 committed); clock-slew 0.401 ns
      - 570,831 µm² of cells, 93.7 mW
      - release 1.2: converter at half rate
+   * - release 1.2, ``make signoff`` in a clean clone from an empty build folder
+     - 60a0765
+     - GDS, sign-off
+     - +0.716
+     - 0
+     - +0.027
+     - 0 (global route)
+     - SIGNOFF PASS from the command (30 passed); every own check passes but clock-slew (0.401 ns); databases and views byte-equal to the first build's
+     - 570,831 µm² of cells, 93.7 mW
+     - release 1.2: converter at half rate
+   * - release 1.2, ``--release`` run on the release build
+     - 60a0765
+     - release bars
+     - +0.716
+     - 0
+     - +0.027
+     - 0 (global route)
+     - SIGNOFF FAIL on mutants alone (25 of 30 by the held bench); DRC, LVS, rebuilt and record pass
+     - 570,831 µm² of cells, 93.7 mW
+     - release 1.2: converter at half rate

@@ -25,7 +25,8 @@ from an empty build folder at 8 threads. The sign-off command gave SIGNOFF PASS
 (30 checks passed; frozen, levels and faults not applicable, and record
 not applicable because the run recorded its figures), and every own check passed but clock-net slew, which reads
 0.401 ns at the slow corner on one trunk net against 0.4 ns.
-`signoff run signoff/orf.toml --release` on the same build gave RELEASE_VERDICT,
+`signoff run signoff/orf.toml --release` on the same build gave SIGNOFF FAIL
+(30 checks passed, mutants failed),
 because at the release bars the mutant check counts the held bench alone, which
 catches 25 of 30 (bar 26). Both misses are listed in `signoff/pending` and under
 Open below. Figures come from these runs (record "Release 1.2: converter at half

@@ -99,7 +99,10 @@ Two clean clones were built at 8 threads from empty build folders. The first
 stage stopped) wrote the views, which were committed as 60a0765. The second, a clean clone of 60a0765,
 ran ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder and is
 the release build. Netlist, detailed placement, detailed route, repair stage,
-final database and every view of the two builds are byte for byte equal.
+final database and every view of the two builds are byte for byte equal. The
+first build's tree, global-route and trunk databases were overwritten before
+they were compared, by a later ``make pin-table`` given 4 threads, which reran
+those stages at that count, so they were not compared.
 Stage times of the release build, which shared the machine with the first
 build's sign-off for most of its run:
 

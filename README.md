@@ -22,12 +22,11 @@ converter every second cycle and shares one rotation datapath between the two
 rotations, which takes the converter from 20,378 to 12,588 synthesized cells and
 the block from 59,381 to 52,031. `make signoff` ran in a clean clone of 60a0765
 from an empty build folder at 8 threads. The sign-off command gave SIGNOFF PASS
-(30 checks passed; frozen, levels and faults not applicable, and record
-not applicable because the run recorded its figures), and every own check passed but clock-net slew, which reads
-0.401 ns at the slow corner on one trunk net against 0.4 ns.
-`signoff run signoff/orf.toml --release` on the same build gave SIGNOFF FAIL
-(30 checks passed, mutants failed),
-because at the release bars the mutant check counts the held bench alone, which
+(30 checks passed; frozen, levels and faults not applicable, and record not
+applicable because the run recorded its figures), and every own check passed
+but clock-net slew, which reads 0.401 ns at the slow corner on one trunk net
+against 0.4 ns. `signoff run signoff/orf.toml --release` on the same build gave
+SIGNOFF FAIL (30 checks passed, mutants failed), because at the release bars the mutant check counts the held bench alone, which
 catches 25 of 30 (bar 26). Both misses are listed in `signoff/pending` and under
 Open below. Figures come from these runs (record "Release 1.2: converter at half
 rate").
@@ -43,8 +42,11 @@ block of release 1.2 (cells, taps and macros over the core, fill left out).
 Release 1.2 is commit 60a0765: the half-rate converter, the repair stage's
 handling of markers between held trunks and the supply straps, the tree stage
 without mirroring, the core fixed at the release-1.1 outline, the twin bench,
-and the views built from the release build. Commits after it change text only:
-records, the integration notes' tables printed from its build, the README,
+and the views, which a first clean build wrote and the release build rebuilt
+byte for byte. Commits after it change text only: records, the design review,
+the unit cell table, the layout pictures and the integration notes' tables
+printed from its build, the README, the SRAM address-pin reason in
+`signoff/orf.toml`, which gained release 1.2's routed figures,
 `runs/signoff.csv` from its recorded run, and the project's own rows in
 `signoff/pending`, which the sign-off command does not read.
 
@@ -132,6 +134,13 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   1 h 46 min for release 1.2.
   `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. Items
   not met yet are listed in `signoff/pending` with their figure and cause.
+- `LANES=5 scripts/internal_checks.sh` and `LANES=7 scripts/internal_checks.sh`
+  build the bench with the internal checks at another lane count. Five lanes
+  pass all twelve runs at 10.000 cycles a point; seven lanes fail the workload
+  at 7.164 against 7 (listed under Open), so neither is part of `make signoff`
+  or CI. `scripts/converter_banks.tcl` prints the worst slack between the
+  converter's register groups on a placed database, which chose the adder
+  forms; it is a report, not a check.
 
 ## Layout of the repository
 

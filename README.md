@@ -170,7 +170,7 @@ trunks on met4 and met5, register clock-pin slew and insertion delay on the
 routed layout; the converter at 12,588 cells, bit for bit the model's; release
 1.1 signed off; the repeatability of the clock-tree stage (one cell's mirroring
 differed between two builds of d46a13c; the stage no longer mirrors, and the two
-builds of release 1.2 are byte-equal); CI with coverage.
+builds of release 1.2 are byte-equal in every database and view compared); CI with coverage.
 
 Open:
 - Clock-net slew of release 1.2: one trunk net (`clock_trunk_3_clk_core_1`, a

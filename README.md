@@ -103,9 +103,9 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   beside synthesis, floorplan and global placement, then `signoff run --early`
   on the placed database, the floorplan check, the aging-derate check, the
   four-state reset check, the internal checks, scan shift, and the negative
-  test of every own check. `.ci/run` passed in a clean clone of commit 04a42e9
-  with an empty HOME in 768 s (12 min 48 s), beside the release build's
-  sign-off run.
+  test of every own check. `.ci/run` passed in a clean clone of commit 55ae023
+  with an empty HOME in 642 s (10 min 42 s) on an idle machine, and in 768 s at
+  04a42e9 beside the release build's sign-off run.
 - `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`,
   `make cts`, `make trunks`, `make route`, `make final`, `make gds` build the
   stages into `build/orf/`. The trunk stage (`make trunks`,

@@ -129,6 +129,15 @@ four-state:
 scan-shift: $(BUILD)/place/stitched.odb
 	SCAN_DB=$< scripts/scan_shift.sh
 
+# Workload power by unit and group from the sign-off command's power table,
+# and the idle cycles of each converter bank on the workload run
+.PHONY: power-table bank-occupancy
+power-table:
+	$(PYTHON) scripts/power_table.py build/signoff/orf/power/instances.tsv --limits signoff/orf.limits.toml
+
+bank-occupancy:
+	scripts/bank_occupancy.sh
+
 # Testbench runs with the internal checks bound into the RTL, and each planted fault that one of
 # them or the scan-mode run must catch
 .PHONY: internal-checks internal-check-faults
@@ -172,6 +181,12 @@ negative-tests: $(BUILD)/place/global.odb $(BUILD)/place/stitched.odb
 	  tclsh scripts/check_aging_derate.tcl $$case > $$log 2>&1; \
 	  verdict $$? $$case "$$(sed -n 's/^# expect: //p' $$case)" $$log; \
 	done; \
+	log=$(BUILD)/negative/power_table_unknown_instance.log; \
+	$(PYTHON) scripts/power_table.py tests/cases/power_table_unknown_instance.tsv > $$log 2>&1; \
+	verdict $$? tests/cases/power_table_unknown_instance.tsv "matches no unit rule" $$log; \
+	log=$(BUILD)/negative/bank_occupancy_cut_short.log; \
+	scripts/bank_occupancy.sh tests/cases/bank_occupancy_cut_short.sv > $$log 2>&1; \
+	verdict $$? tests/cases/bank_occupancy_cut_short.sv "did not end with BENCH PASS" $$log; \
 	echo "negative tests: $$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 

@@ -93,6 +93,13 @@ module orf_tb;
   localparam int SCENE_DUAL = 1;
   localparam int SCENE_PATCHES = 2;
 
+  // Twin returns name one point by both fold paths and convert a few units apart, with four times the squared
+  // distance at most 48 over four million random twins. A minimum radius of 8 range units with k at 0 gives a
+  // limit of 64, so each twin is a hit of the other, and an error of more than 8 units in either one is a miss.
+  localparam logic [15:0] TWIN_K = 16'd0;
+  localparam logic [15:0] TWIN_MIN_RADIUS = 16'd8;
+  localparam logic [5:0] TWIN_MIN_SUPPORT = 6'd1;
+
   // status latency bounds in clk_core edges, from the accepting edge to the flop
   localparam int STATUS_LATENCY_MIN = 1;
   localparam int STATUS_LATENCY_MAX = 8;
@@ -264,6 +271,16 @@ module orf_tb;
   logic [15:0] patch_elevation [16];
   logic [15:0] patch_azimuth [16];
   int patch_range [16];
+
+  // twin frames that finish_run adds after the run's closing reads, and the first one's number
+  int twin_frames;
+  int twin_columns;
+  int twin_edge_percent;
+  int twin_ready_percent;
+  bit twin_poll;
+  int twin_first_frame;
+  longint twin_points_sent;
+  longint twin_points_checked;
 
   // clocks
 
@@ -737,6 +754,17 @@ module orf_tb;
     hand_beats++;
   endtask
 
+  // a present twin leaves kept, with its twin among its support
+  task automatic check_twin_beat(input int column_index, input logic [8:0] expected_user);
+    if (expected_user[8:3] == 6'd0)
+      report($sformatf("the model finds no twin for column %0d point %0d, so the twin radius is too small",
+                       column_index, model.output_point));
+    if (sampled_m_user[8:3] == 6'd0 || !sampled_m_user[2])
+      report($sformatf("twin column %0d point %0d left with support %0d keep %0d, so a twin moved",
+                       column_index, model.output_point, sampled_m_user[8:3], sampled_m_user[2]));
+    twin_points_checked++;
+  endtask
+
   task automatic observe_output();
     logic [63:0] expected_data;
     bit expected_last;
@@ -775,6 +803,8 @@ module orf_tb;
                         expected_last, expected_user[2], expected_user[8:3], expected_user[1:0])});
     if (model.output_column == hand_column)
       check_hand_beat(model.output_point, expected_user);
+    if (twin_first_frame >= 0 && column.frame.number >= twin_first_frame && expected_data[15:0] != 16'd0)
+      check_twin_beat(column.index, expected_user);
     if (model.output_point == 0)
       first_beat_edge[model.output_column] = edge_number;
     output_beats++;
@@ -1115,6 +1145,73 @@ module orf_tb;
     end
   endtask
 
+  // fold edges now and then, where one twin is folded and the other is not
+  function automatic logic [15:0] twin_angle(input int edge_percent);
+    if (chance(edge_percent))
+      return 16'(random_range(0, 7) * 8192 + random_range(-2, 2));
+    return 16'(random_word());
+  endfunction
+
+  function automatic logic [15:0] twin_range();
+    if (chance(5))
+      return 16'd0;
+    if (chance(5))
+      return 16'hFFFF;
+    return 16'(random_range(1, 65535));
+  endfunction
+
+  // Each beam carries (r, e, a) and its twin (r, 32768 - e, a + 32768), in either order.
+  task automatic queue_twin_frame(input int columns, input int edge_percent);
+    logic [15:0] range_value;
+    logic [15:0] elevation;
+    logic [15:0] azimuth;
+    logic [63:0] twin [2];
+    int first;
+    for (int c = 0; c < columns; c++) begin
+      for (int beam = 0; beam < BEAMS; beam++) begin
+        range_value = twin_range();
+        elevation = twin_angle(edge_percent);
+        azimuth = twin_angle(edge_percent);
+        first = int'(chance(50));
+        twin[first] = make_point(range_value, elevation, azimuth);
+        twin[1 - first] = make_point(range_value, 16'(16'h8000 - elevation), 16'(azimuth + 16'h8000));
+        for (int ret = 0; ret < 2; ret++)
+          input_queue.push_back(beat_of(twin[ret], beam == BEAMS - 1 && ret == 1,
+                                        {c == columns - 1 && beam == BEAMS - 1 && ret == 1,
+                                         c == 0 && beam == 0 && ret == 0}, 0));
+        if (range_value != 16'd0)
+          twin_points_sent += 2;
+      end
+    end
+  endtask
+
+  // twin frames at the end of the run, under the output rate and polling that the run had last
+  task automatic plan_twin_frames(input int frames, input int columns, input int edge_percent);
+    twin_frames = frames;
+    twin_columns = columns;
+    twin_edge_percent = edge_percent;
+    twin_ready_percent = output_ready_percent;
+    twin_poll = poll_enable;
+  endtask
+
+  // The run's own traffic and closing reads are over, so nothing that they saw moves.
+  task automatic send_twin_frames();
+    output_ready_percent = twin_ready_percent;
+    poll_enable = twin_poll;
+    write_config(TWIN_K, TWIN_MIN_RADIUS, TWIN_MIN_SUPPORT);
+    wait_axil();
+    twin_first_frame = model.frames_seen();
+    for (int f = 0; f < twin_frames; f++)
+      queue_twin_frame(twin_columns, twin_edge_percent);
+    drain();
+    if (twin_points_checked != twin_points_sent)
+      report($sformatf("%0d present twins sent and %0d checked", twin_points_sent, twin_points_checked));
+    for (int f = 0; f < twin_frames; f++)
+      check_frame_config(twin_first_frame + f, TWIN_K, TWIN_MIN_RADIUS, TWIN_MIN_SUPPORT);
+    $display("orf_tb %s: %0d twin frames of %0d columns, %0d present twins checked", test_name, twin_frames,
+             twin_columns, twin_points_checked);
+  endtask
+
   task automatic send_outside_beats(input int count);
     for (int i = 0; i < count; i++)
       input_queue.push_back(beat_of(scene_point(SCENE_WORKLOAD, scene_column, i), i == 1, {i == 2, 1'b0}, 0));
@@ -1244,6 +1341,10 @@ module orf_tb;
     read_counts_after_frame = 0;
     hand_column = -1;
     hand_beats = 0;
+    twin_frames = 0;
+    twin_first_frame = -1;
+    twin_points_sent = 0;
+    twin_points_checked = 0;
     write_address_active = 0;
     read_address_active = 0;
     write_response_wait = 0;
@@ -1311,6 +1412,16 @@ module orf_tb;
     wait_edges(300);
     read_all_registers();
     wait_axil();
+
+    // twin frames, then the closing reads again
+    if (twin_frames > 0) begin
+      send_twin_frames();
+      output_ready_percent = 100;
+      poll_enable = 0;
+      wait_edges(300);
+      read_all_registers();
+      wait_axil();
+    end
     $display("orf_tb %s: %0d input beats, %0d output beats, %0d register reads, %0d writes, %0d core and %0d cfg resets",
              test_name, input_beats, output_beats, register_reads, register_writes, core_resets, cfg_resets);
     take_internal_failures();
@@ -1535,6 +1646,9 @@ module orf_tb;
     check_frame_config(2, 16'h1000, 16'd30, 6'd0);
     check_frame_config(3, 16'h0080, 16'd40, 6'd6);
     check_frame_config(4, 16'h3000, 16'd40, 6'd6);
+
+    // twins, with a configuration of their own
+    plan_twin_frames(3, 4, 10);
   endtask
 
   task automatic run_corner_cases();
@@ -1598,6 +1712,9 @@ module orf_tb;
       end
     end
     drain();
+
+    // twins with half of their angles on a fold edge
+    plan_twin_frames(3, 4, 50);
   endtask
 
   task automatic run_reset_core();
@@ -2153,6 +2270,9 @@ module orf_tb;
     wait_input(40000);
     send_frame(1, SCENE_WORKLOAD, 0);
     drain();
+
+    // twins under this run's last input and output rates
+    plan_twin_frames(3, 4, 10);
   endtask
 
   // run selection

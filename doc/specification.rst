@@ -660,9 +660,14 @@ one routing tile (6.9 µm) of the trunk's own pins.
 The flow builds each tree from the placed registers, level by level, and sizes
 every driver to a load budget that includes its estimated wire: a leaf
 ``clkbuf_16`` drives at most 0.090 pF, a clock gate 0.065 pF and a trunk buffer
-0.20 pF, which keeps clock transitions near 0.35 ns at the slow corner. Trunk
-wire is counted at 0.000210 pF/µm, the figure of routed trunks, which came out
-at a median 1.23 times the placement estimate. Leaf buffers drive clusters of
+0.20 pF, which keeps clock transitions near 0.35 ns at the slow corner. A
+trunk's length is taken as the longer of the Steiner estimate and the
+rectilinear spanning tree of its pins, because the trunk router joins a few
+far sinks almost pin to pin, and its wire is counted at 0.000240 pF/µm. That
+is the capacitance of the fully routed and extracted trunks of the previous
+release over this length, which 97 of 100 trunk nets stayed under. The root's
+run down the column lies in the channel, where few signals pass, and is
+counted at 0.000170 pF/µm against 0.000146 pF/µm measured. Leaf buffers drive clusters of
 free registers. Each clock gate is copied once for each group of its leaf
 buffers and placed at the group's centre, at the depth of the first trunk
 level, so gated and free registers are the same number of stages from the pin.
@@ -678,7 +683,7 @@ column and the drivers' pins, and a column too long for it is shortened from
 below. Second-level buffers far from the mouth are moved towards it as far as
 their own load allows, and a level between the column and those buffers stands
 at points where the column driver and the buffer see about the same load. For
-``clk_core`` this gives four column drivers over ten such buffers, six stages
+``clk_core`` this gives seven column drivers over twelve third-level buffers, six stages
 from the pin to a register. A column driver that would feed a single buffer
 drives that buffer's sinks itself where they fit. ``clk_cfg``, with 81
 registers, has a short tree, and ``clkbuf_2`` delay cells ahead of its root, in

@@ -29,8 +29,10 @@ $(BUILD)/route/global.odb: $(BUILD)/route/global.sha256
 
 # Clock trunks routed alone on met4 and met5 (flow/trunk_route.tcl), the
 # trunk check on them, and the tree's slew and insertion with the trunks
-# extracted and every other net estimated from placement
-TRUNK_CHECK := CHECK_DB=$(BUILD)/trunks/trunks.odb CHECK_SPEF_DIR=$(BUILD)/trunks CHECK_ESTIMATES_BENEATH=1
+# extracted and every other net estimated from placement. The checks run
+# again with the trunk capacitance raised to what the full route is expected
+# to give (routed_estimate/), which is what the tree is judged on.
+TRUNK_CHECK := CHECK_DB=$(BUILD)/trunks/trunks.odb CHECK_ESTIMATES_BENEATH=1
 
 $(BUILD)/trunks/inputs.sha256: $(BUILD)/route/global.odb FORCE
 	$(call stamp,$< flow/trunk_route.tcl flow/trunk_hold.tcl $(BACKEND),$(THREADS))
@@ -41,9 +43,13 @@ $(BUILD)/trunks/trunks.odb: $(BUILD)/trunks/inputs.sha256
 	  || { tail -n 20 $(@D)/check_trunks.rpt; exit 1; }
 	@tail -n 7 $(@D)/check_trunks.rpt
 	@for script in clock_report clock_slew; do \
-	  $(TRUNK_CHECK) $(OPENROAD) scripts/$$script.tcl < /dev/null > $(@D)/$$script.rpt 2>&1 \
-	    || echo "trunks: scripts/$$script.tcl fails on the trunk stage, see $(@D)/$$script.rpt"; \
-	  grep -E '^(FAIL|clk_|slew|clock_)' $(@D)/$$script.rpt; \
+	  for spef in . routed_estimate; do \
+	    report=$(@D)/$$spef/$$script.rpt; \
+	    echo "trunks: $$script, parasitics from $(@D)/$$spef"; \
+	    $(TRUNK_CHECK) CHECK_SPEF_DIR=$(@D)/$$spef $(OPENROAD) scripts/$$script.tcl < /dev/null > $$report 2>&1 \
+	      || echo "trunks: scripts/$$script.tcl fails on the trunk stage, see $$report"; \
+	    grep -E '^(FAIL|clk_|slew|clock_)' $$report; \
+	  done; \
 	done
 
 $(BUILD)/route/detailed.sha256: $(BUILD)/trunks/trunks.odb FORCE
@@ -133,6 +139,8 @@ signoff: $(FINAL_DB) $(BUILD)/final/orf.gds $(BUILD)/synth/orf.v $(BUILD)/place/
 	check clock-negative-tests $(MAKE) --no-print-directory clock-negative-tests; \
 	check views $(MAKE) --no-print-directory check-views; \
 	check views-negative-tests $(MAKE) --no-print-directory views-negative-tests; \
+	check power-table $(MAKE) --no-print-directory power-table; \
+	check bank-occupancy $(MAKE) --no-print-directory bank-occupancy; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: the command and every own check passed"
 

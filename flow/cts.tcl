@@ -26,11 +26,19 @@ set trunk_group_load [expr {0.97 * $trunk_load}]
 
 # Wire capacitance in pF/um, and the length added for detours. Leaf nets
 # route on met1 to met3 among the signals. Trunks run on met4 and met5 at
-# double width. Their figure is taken from the routed trunks, whose extracted
-# wire capacitance came out at a median 1.23 times the 0.000170 pF/um that
-# the tree assumed before.
+# double width, and their length is taken as the longer of the Steiner
+# estimate and the rectilinear spanning tree, because the trunk router joins
+# a few far sinks nearly pin to pin. The trunk figure is the fully routed and
+# extracted capacitance of release 1.2's trunks over that length, which 97
+# of 100 nets stay under. The signals routed later beside and beneath a trunk
+# add a median 27% to what the trunk stage extracts.
 set leaf_wire {0.000180 1.15}
-set trunk_wire {0.000210 1.05}
+set trunk_wire {0.000240 1.0}
+
+# The root's run down the column lies in the trunk channel, where few
+# signals pass. Release 1.2's routed root read 0.000146 pF/um, so it is
+# counted at 0.000170.
+set root_wire {0.000170 1.0}
 
 # Input capacitance of a master's pin, from the slow library
 set pin_caps [dict create]
@@ -59,12 +67,46 @@ proc sink_points {iterms} {
 # Steiner length of a net over some points, in um: the half perimeter for a
 # few points, and 0.75 of the square root of the points times the area for
 # many, with a margin for detours
-proc wire_length {points detour} {
+proc wire_length {points detour {spanning 0}} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set width [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]]
   set height [um [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-  return [expr {$detour * max($width + $height, 0.75 * sqrt([llength $points] * $width * $height))}]
+  set length [expr {max($width + $height, 0.75 * sqrt([llength $points] * $width * $height))}]
+  if {$spanning} {
+    set length [expr {max($length, [spanning_length $xs $ys])}]
+  }
+  return [expr {$detour * $length}]
+}
+
+# Rectilinear minimum spanning tree, in um (Prim)
+proc spanning_length {xs ys} {
+  set count [llength $xs]
+  set distance [lrepeat $count Inf]
+  set joined [lrepeat $count 0]
+  lset distance 0 0
+  set total 0
+  for {set step 0} {$step < $count} {incr step} {
+    set next -1
+    for {set index 0} {$index < $count} {incr index} {
+      if {![lindex $joined $index] && ($next < 0 || [lindex $distance $index] < [lindex $distance $next])} {
+        set next $index
+      }
+    }
+    lset joined $next 1
+    set total [expr {$total + [lindex $distance $next]}]
+    set x [lindex $xs $next]
+    set y [lindex $ys $next]
+    for {set index 0} {$index < $count} {incr index} {
+      if {![lindex $joined $index]} {
+        set length [expr {abs([lindex $xs $index] - $x) + abs([lindex $ys $index] - $y)}]
+        if {$length < [lindex $distance $index]} {
+          lset distance $index $length
+        }
+      }
+    }
+  }
+  return [um $total]
 }
 
 proc load_of {points wire anchor} {
@@ -73,7 +115,7 @@ proc load_of {points wire anchor} {
   if {[llength $anchor]} {
     lappend points [concat $anchor 0.0 {}]
   }
-  return [expr {$pins + $cap * [wire_length $points $detour]}]
+  return [expr {$pins + $cap * [wire_length $points $detour [expr {$wire eq $::trunk_wire}]]}]
 }
 
 # Cuts a group across its longer side into as many parts as its load needs,
@@ -125,7 +167,7 @@ proc pulled_point {points driver} {
   lassign $driver driver_x driver_y
   lassign [centroid $points] x y
   set line [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-  set spread [dbu [wire_length [concat $points [list [list $x $y]]] [lindex $::trunk_wire 1]]]
+  set spread [dbu [wire_length [concat $points [list [list $x $y]]] [lindex $::trunk_wire 1] 1]]
   set pins [expr {[tcl::mathop::+ 0.0 {*}[lmap point $points {lindex $point 2}]] - [master_pin_cap $::buffer_master A]}]
   set pin_length [dbu [expr {$pins / [tcl::mathop::* {*}$::trunk_wire]}]]
   set fraction [expr {max(0.0, min(1.0, ($line + $spread + $pin_length) / 2.0 / max($line, 1)))}]
@@ -388,11 +430,11 @@ foreach clock {clk_core clk_cfg} {
         set groups [column_groups $items $column]
         set heights [column_heights $groups $column $step]
         set drivers [lmap y $heights {list $pin_x $y $driver_pin {}}]
-        set root_load [load_of $drivers $trunk_wire $root_point]
+        set root_load [load_of $drivers $root_wire $root_point]
         if {$root_load <= $trunk_load} {
           break
         }
-        set reach [expr {($trunk_load - [llength $drivers] * $driver_pin) / [tcl::mathop::* {*}$trunk_wire]}]
+        set reach [expr {($trunk_load - [llength $drivers] * $driver_pin) / [tcl::mathop::* {*}$root_wire]}]
         set raised [expr {$root_y - [dbu $reach]}]
         puts [format "%s: %d column drivers%s down to y %.0f um give the root %.3f pF" $clock [llength $drivers] \
           [expr {$pulled ? " over [llength $items] pulled buffers" : ""}] [um [tcl::mathfunc::min {*}$heights]] $root_load]
@@ -469,7 +511,8 @@ foreach net [trunk_nets] {
   if {$driver eq "" || [[$driver getInst] getMaster] ne $buffer_master} {
     continue
   }
-  set load [load_of [sink_points $inputs] $trunk_wire [center $driver]]
+  set wire [expr {[string match clock_root_* [[$driver getInst] getName]] ? $root_wire : $trunk_wire}]
+  set load [load_of [sink_points $inputs] $wire [center $driver]]
   puts [format "load %-30s %3d sinks %.3f pF of %.3f pF%s" [[$driver getInst] getName] [llength $inputs] \
     $load $trunk_load [expr {$load > $trunk_load ? ", over" : ""}]]
 }

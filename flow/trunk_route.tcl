@@ -660,6 +660,32 @@ switch $step {
       extract_parasitics -ext_model_file [dict get $rc_rules $corner]
       write_spef $out/orf_$corner.spef
     }
+
+    # The same parasitics with every capacitance raised by what the signals
+    # routed later add to a trunk. On release 1.2 the routed block's trunks
+    # read 1.27 times their trunk-stage capacitance at the median and 1.45 at
+    # the 90th percentile, so the clock checks are also run on a copy raised
+    # by 1.45 to judge the tree before the full route.
+    set routed_factor 1.45
+    file mkdir $out/routed_estimate
+    foreach corner {slow fast typical} {
+      set input [open $out/orf_$corner.spef]
+      set output [open $out/routed_estimate/orf_$corner.spef w]
+      set section {}
+      while {[gets $input line] >= 0} {
+        if {[regexp {^\*(D_NET|CAP|RES|CONN|END)\M} $line -> section]} {
+          if {$section eq "D_NET"} {
+            lassign $line keyword net total
+            set line "$keyword $net [expr {$routed_factor * $total}]"
+          }
+        } elseif {$section eq "CAP" && [llength $line] in {3 4}} {
+          lset line end [expr {$routed_factor * [lindex $line end]}]
+        }
+        puts $output $line
+      }
+      close $input
+      close $output
+    }
     write_result 0
   }
   default {

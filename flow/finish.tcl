@@ -20,6 +20,60 @@ foreach path [list $platform_technology $def_reader] {
   }
 }
 
+# Same-net gaps on the trunks. The trunk router can end two branches of one
+# trunk on either side of a sink's via, closer than the layer's spacing (1.40
+# um on met5 against 1.6 um). The router allows such a gap within one net and
+# the DRC deck does not, so each gap is closed with a patch of special wiring
+# that spans it.
+set patched 0
+foreach net [trunk_nets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set segments {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia]} {
+        set box [$shape getBox]
+        lappend segments [list [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  for {set first 0} {$first < [llength $segments]} {incr first} {
+    lassign [lindex $segments $first] layer ax0 ay0 ax1 ay1
+    set spacing [$layer getSpacing]
+    for {set second [expr {$first + 1}]} {$second < [llength $segments]} {incr second} {
+      lassign [lindex $segments $second] other bx0 by0 bx1 by1
+      if {$other ne $layer} {
+        continue
+      }
+      set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
+      set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
+      if {$gap_x > 0 && $gap_x < $spacing && $gap_y < 0} {
+        set patch [list [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}] [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}]]
+        set gap $gap_x
+      } elseif {$gap_y > 0 && $gap_y < $spacing && $gap_x < 0} {
+        set patch [list [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}] [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}]]
+        set gap $gap_y
+      } else {
+        continue
+      }
+      set swire [odb::dbSWire_create $net ROUTED]
+      odb::dbSBox_create $swire $layer {*}$patch NONE
+      incr patched
+      puts [format "finish: %.2f um gap on %s of %s closed, %s" [um $gap] [$layer getName] [$net getName] \
+        [join [lmap coordinate $patch {format %.2f [um $coordinate]}] " "]]
+    }
+  }
+}
+puts "finish: $patched same-net gaps on the trunks closed"
+
 # Fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect

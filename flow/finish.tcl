@@ -22,10 +22,10 @@ foreach path [list $platform_technology $def_reader] {
 
 # Same-net gaps on the trunks. The trunk router can end two branches of one
 # trunk on either side of a sink's via, closer than the layer's spacing (1.40
-# um on met5 against 1.6 um). The router allows such a gap within one net and
-# the DRC deck does not, so each gap is closed with a patch of special wiring
-# that spans it.
-set patched 0
+# um on met5 against 1.6 um). The router allows such a gap within one net, and
+# its checker and the DRC deck do not, so a piece of the trunk's own wire,
+# at its rule's width, now spans each gap between two segments in line.
+set bridged 0
 foreach net [trunk_nets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} {
@@ -45,9 +45,9 @@ foreach net [trunk_nets] {
       }
     }
   }
+  set gaps {}
   for {set first 0} {$first < [llength $segments]} {incr first} {
     lassign [lindex $segments $first] layer ax0 ay0 ax1 ay1
-    set spacing [$layer getSpacing]
     for {set second [expr {$first + 1}]} {$second < [llength $segments]} {incr second} {
       lassign [lindex $segments $second] other bx0 by0 bx1 by1
       if {$other ne $layer} {
@@ -55,24 +55,40 @@ foreach net [trunk_nets] {
       }
       set gap_x [expr {max($bx0 - $ax1, $ax0 - $bx1)}]
       set gap_y [expr {max($by0 - $ay1, $ay0 - $by1)}]
-      if {$gap_x > 0 && $gap_x < $spacing && $gap_y < 0} {
-        set patch [list [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}] [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}]]
-        set gap $gap_x
-      } elseif {$gap_y > 0 && $gap_y < $spacing && $gap_x < 0} {
-        set patch [list [expr {max($ax0, $bx0)}] [expr {min($ay1, $by1)}] [expr {min($ax1, $bx1)}] [expr {max($ay0, $by0)}]]
-        set gap $gap_y
-      } else {
-        continue
+      if {$gap_x > 0 && $gap_x < [$layer getSpacing] && $ay0 == $by0 && $ay1 == $by1} {
+        set y [expr {($ay0 + $ay1) / 2}]
+        lappend gaps [list $layer $gap_x [expr {min($ax1, $bx1)}] $y [expr {max($ax0, $bx0)}] $y]
+      } elseif {$gap_y > 0 && $gap_y < [$layer getSpacing] && $ax0 == $bx0 && $ax1 == $bx1} {
+        set x [expr {($ax0 + $ax1) / 2}]
+        lappend gaps [list $layer $gap_y $x [expr {min($ay1, $by1)}] $x [expr {max($ay0, $by0)}]]
+      } elseif {max($gap_x, $gap_y) > 0 && max($gap_x, $gap_y) < [$layer getSpacing] && min($gap_x, $gap_y) < 0} {
+        puts [format "finish: %.2f um gap on %s of %s between segments out of line, left to the checks" \
+          [um [expr {max($gap_x, $gap_y)}]] [$layer getName] [$net getName]]
       }
-      set swire [odb::dbSWire_create $net ROUTED]
-      odb::dbSBox_create $swire $layer {*}$patch NONE
-      incr patched
-      puts [format "finish: %.2f um gap on %s of %s closed, %s" [um $gap] [$layer getName] [$net getName] \
-        [join [lmap coordinate $patch {format %.2f [um $coordinate]}] " "]]
     }
   }
+  if {![llength $gaps]} {
+    continue
+  }
+  set rule [$net getNonDefaultRule]
+  set encoder [odb::dbWireEncoder]
+  $encoder append $wire
+  foreach gap $gaps {
+    lassign $gap layer length x0 y0 x1 y1
+    if {$rule ne "NULL" && [$rule getLayerRule $layer] ne "NULL"} {
+      $encoder newPath $layer ROUTED [$rule getLayerRule $layer]
+    } else {
+      $encoder newPath $layer ROUTED
+    }
+    $encoder addPoint $x0 $y0
+    $encoder addPoint $x1 $y1
+    incr bridged
+    puts [format "finish: %.2f um gap on %s of %s bridged from %.2f %.2f to %.2f %.2f" [um $length] \
+      [$layer getName] [$net getName] [um $x0] [um $y0] [um $x1] [um $y1]]
+  }
+  $encoder end
 }
-puts "finish: $patched same-net gaps on the trunks closed"
+puts "finish: $bridged same-net gaps on the trunks bridged"
 
 # Fill
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

@@ -8,14 +8,14 @@ corner, the scan-inserted netlist, the parasitics and the constraints of both
 modes. This note says what the chip must provide at the block's pins and what it
 can rely on there.
 
-Every figure below comes from the build of release 1.2 (commit 60a0765, its
+Every figure below comes from the build of release 1.3 (commit 9a42f97, its
 ``make signoff`` run in a clean clone from an empty build folder at 8 threads)
 unless it names another run,
 and is printed by the script or make target named beside it. The layout will be
 rebuilt, so the figures of a later run are those that the same targets print for
 it, and this note is brought up to date from them. The views in ``views/`` come
-from the same build. The views of release 1.1 are those of commit d46a13c, and
-those of release 1.0 of commit d8cf8f0.
+from the same build. The views of release 1.2 are those of commit 60a0765, of
+release 1.1 those of commit d46a13c, and of release 1.0 those of commit d8cf8f0.
 
 Pins
 ----
@@ -138,38 +138,38 @@ own port budgets count from the mean. The table is printed by
      - macro clock pins (ns)
    * - ``clk_core``
      - slow
-     - 2.033
-     - 2.522
-     - 2.936
-     - 2.307 to 2.710
+     - 2.095
+     - 2.504
+     - 2.857
+     - 2.242 to 2.433
    * - ``clk_core``
      - typical
-     - 1.116
-     - 1.399
-     - 1.598
-     - 1.290 to 1.504
+     - 1.149
+     - 1.389
+     - 1.569
+     - 1.247 to 1.362
    * - ``clk_core``
      - fast
-     - 0.750
-     - 0.941
-     - 1.061
-     - 0.871 to 1.013
+     - 0.772
+     - 0.937
+     - 1.048
+     - 0.844 to 0.922
    * - ``clk_cfg``
      - slow
-     - 2.294
-     - 2.356
-     - 2.414
+     - 2.290
+     - 2.354
+     - 2.413
      - none
    * - ``clk_cfg``
      - typical
-     - 1.265
-     - 1.286
+     - 1.262
+     - 1.285
      - 1.303
      - none
    * - ``clk_cfg``
      - fast
-     - 0.850
-     - 0.859
+     - 0.848
+     - 0.858
      - 0.865
      - none
 
@@ -325,7 +325,7 @@ on each edge, and the chip's met5 grid connects there by abutment. The block's
 drop analysis is fed at these strap ends alone, so the chip must bring both
 edges to its supply.
 
-Sign-off measured a static drop of 0.24% (4.31 mV) at 93.7 mW on the bench's
+Sign-off measured a static drop of 0.24% (4.36 mV) at 94.5 mW on the bench's
 workload, with 5 mW added for each SRAM. The drops of the chip's grid and the
 block's grid add. Taking the specification's 3% per rail as the budget from the
 chip's supply down to the block's cells, the block uses 8% of that budget and
@@ -344,10 +344,11 @@ from 10% to 90%, which is 30 ps in the cells' 20% to 80% terms. A
 edge and 29 to 32 ps from any register-fed stage tried, which is 39 to 43 ps in
 the macro's terms with 3 fF of wire. Each address pin therefore has its own
 ``clkinv_16`` beside it, fed by a ``buf_16``. On the routed and extracted
-block of release 1.2, 2 of the 54 address pins read over 40 ps at the slow
-corner, at most 40.45 ps, and every pin reads at most 27.3 ps at the typical
-corner and 22.0 ps at the fast one (OpenSTA on the final database with the
-flow's extraction of each corner and the functional constraints). The
+block of release 1.3, 3 of the 54 address pins read over 40 ps at the slow
+corner, at most 40.41 ps, and every pin reads at most 27.5 ps at the typical
+corner and 22.0 ps at the fast one (``scripts/sram_pin_slew.tcl``, OpenSTA on
+the final database with the flow's extraction of each corner and the
+functional constraints). The
 pins are held to the constraints' 0.75 ns limit instead. The exception is inside
 the block and needs nothing from the chip.
 
@@ -461,7 +462,7 @@ views-negative-tests`` runs it on a copy of the slow model whose setup arc on
      - clock to output
      - 484
      - 0
-     - 0.0019
+     - 0.0018
    * - slow
      - insertion delay
      - 8
@@ -491,7 +492,7 @@ views-negative-tests`` runs it on a copy of the slow model whose setup arc on
      - clock to output
      - 484
      - 0
-     - 0.0011
+     - 0.0010
    * - fast
      - insertion delay
      - 8

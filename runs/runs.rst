@@ -300,3 +300,63 @@ clean checkout.
      - SIGNOFF FAIL on mutants alone (25 of 30 by the held bench); DRC, LVS, rebuilt and record pass
      - 570,831 µm² of cells, 93.7 mW
      - release 1.2: converter at half rate
+   * - release 1.3, tree counted by spanning tree at 0.000240 pF/µm, root at the same figure
+     - uncommitted (6c2cfec without the root's own figure)
+     - clock tree (not routed: a fourth trunk level, mean arrival 2.730 ns against 2.490 ns)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release 1.3: half-rate converter signed off
+   * - release 1.3, development build from release 1.2's placement
+     - 6c2cfec
+     - GDS and views; trunk stage judged on its raised estimate (0.330 ns, 3.264 ns)
+     - +0.706
+     - 0
+     - +0.033
+     - 0 (global route)
+     - not run
+     - clock slew 0.344 ns, clk_core 3.240 ns (skew 0.829 ns)
+     - release 1.3: half-rate converter signed off
+   * - release 1.3, first release build, ``make signoff`` in a clean clone from an empty build folder
+     - aefaeb5
+     - GDS, sign-off
+     - +0.706
+     - 0
+     - +0.033
+     - 0 (global route)
+     - SIGNOFF FAIL on routing and DRC: one met5 same-net gap of 1.40 um on a trunk; every own check passes; databases and views byte-equal to the development build's
+     - 570,452 µm² of cells, 94.5 mW
+     - release 1.3: half-rate converter signed off
+   * - release 1.3, special-wiring patch over the gap
+     - cb5fd4d
+     - development final stage; release build stopped in placement
+     - +0.706
+     - 0
+     - +0.033
+     - 0 (global route)
+     - the router's checker still reads the marker (routing check, ``--only`` on the development build)
+     - 570,452 µm² of cells
+     - release 1.3: half-rate converter signed off
+   * - release 1.3, ``make signoff`` in a clean clone from an empty build folder
+     - 9a42f97
+     - GDS, sign-off
+     - +0.706
+     - 0
+     - +0.033
+     - 0 (global route)
+     - SIGNOFF PASS from the command (30 passed); every own check passes; clock slew 0.344 ns, clk_core 3.240 ns (skew 0.829 ns)
+     - 570,452 µm² of cells, 94.5 mW
+     - release 1.3: half-rate converter signed off
+   * - release 1.3, ``--release`` run on the release build
+     - 9a42f97
+     - release bars
+     - +0.706
+     - 0
+     - +0.033
+     - 0 (global route)
+     - SIGNOFF PASS (31 passed); mutants 26 of 30 and 18 of 20 by the held bench
+     - 570,452 µm² of cells, 94.5 mW
+     - release 1.3: half-rate converter signed off

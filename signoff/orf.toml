@@ -20,11 +20,11 @@ lef = "build/orf/views/sram.lef"
 # slow corner a clkinv_16 into the pin's 6.9 fF gives 27 ps from an ideal edge and 29 to 32 ps from
 # any register-fed stage tried (39 to 43 ps in the macro's terms with 3 fF of wire). Each pin has its
 # own clkinv_16 beside it, fed by a buf_16. Routed and extracted (the release build of commit
-# 60a0765), 2 of the 54 pins read over 40 ps at the slow corner, at most 40.45 ps; every pin reads at
-# most 27.3 ps at the typical corner and 22.0 ps at the fast one.
+# 9a42f97, scripts/sram_pin_slew.tcl), 3 of the 54 pins read over 40 ps at the slow corner, at most
+# 40.41 ps; every pin reads at most 27.5 ps at the typical corner and 22.0 ps at the fast one.
 [[timing.macro_pin]]
 name = ["u_sram_*/macro/addr0*"]
-reason = "the macro's 40 ps (10% to 90%) on its address pins is missed by every cell at the slow corner; each pin is driven by its own clkinv_16 at the pin from a buf_16, and on the routed layout 2 of the 54 pins read over 40 ps at the slow corner (at most 40.45 ps), every pin at most 27.3 ps at the typical corner and 22.0 ps at the fast one; the pins are held to the constraints' 0.75 ns"
+reason = "the macro's 40 ps (10% to 90%) on its address pins is missed by every cell at the slow corner; each pin is driven by its own clkinv_16 at the pin from a buf_16, and on the routed layout 3 of the 54 pins read over 40 ps at the slow corner (at most 40.41 ps), every pin at most 27.5 ps at the typical corner and 22.0 ps at the fast one; the pins are held to the constraints' 0.75 ns"
 
 # modes
 [[mode]]

@@ -11,85 +11,85 @@ built flat on sky130hd (sky130_fd_sc_hd and sky130_sram_macros) at 78.6432 MHz.
 
 ![Routed block](doc/layout_routed.png)
 
-The picture is the routed block of release 1.2 (commit 60a0765), cells
+The picture is the routed block of release 1.3 (commit 9a42f97), cells
 coloured by unit and fill in grey (wires are not drawn): SRAM pairs in two rows,
 and along the corridor between them the register array (blue), the lanes
 (green) and the converter (orange).
 
-**Status: release 1.2 (commit 60a0765) is not signed off; release 1.1 (commit
-d46a13c) is, and stays buildable there.** Release 1.2 takes a point into the
-converter every second cycle and shares one rotation datapath between the two
-rotations, which takes the converter from 20,378 to 12,588 synthesized cells and
-the block from 59,381 to 52,031. `make signoff` ran in a clean clone of 60a0765
-from an empty build folder at 8 threads. The sign-off command gave SIGNOFF PASS
-(30 checks passed; frozen, levels and faults not applicable, and record not
-applicable because the run recorded its figures), and every own check passed
-but clock-net slew, which reads 0.401 ns at the slow corner on one trunk net
-against 0.4 ns. `signoff run signoff/orf.toml --release` on the same build gave
-SIGNOFF FAIL (30 checks passed, mutants failed), because at the release bars the mutant check counts the held bench alone, which
-catches 25 of 30 (bar 26). Both misses are listed in `signoff/pending` and under
-Open below. Figures come from these runs (record "Release 1.2: converter at half
-rate").
+**Status: release 1.3 (commit 9a42f97) is signed off.** It keeps release 1.2's
+half-rate converter and RTL, sizes the clock trunks from their routed length
+and capacitance, and adds twin-return frames to the held bench. `make signoff
+SIGNOFF_ARGS=--record` ran in a clean clone of 9a42f97 from an empty build
+folder at 8 threads and gave SIGNOFF PASS from the sign-off command (30 checks passed; frozen, levels and faults not applicable, and record not applicable because the run recorded its figures),
+with every own check passing. `signoff run signoff/orf.toml --release` on the
+same build gave SIGNOFF PASS (31 checks passed, frozen, levels and faults not applicable; the held bench alone caught 26 of 30 mutants and 18 of 20 in control logic). Figures come from these runs (record
+"Release 1.3: half-rate converter signed off"). Release 1.2 (commit 60a0765)
+was not signed off, and release 1.1 (commit d46a13c) was and stays buildable
+there.
 
 **RTL freeze** was declared at commit 40a787b and lifted once, for the
 half-rate converter of release 1.2 (commits c6287df and 465f933). The outline
 is fixed in the flow settings and stands as a limit: die 2594.4 x 1863.2 um
 (4.834 mm², 1.392:1), core 2564.04 x 1825.12 um, 49.7% utilization on the routed
-block of release 1.2 (cells, taps and macros over the core, fill left out).
+block of release 1.3 (cells, taps and macros over the core, fill left out).
 
 ## Release
 
-Release 1.2 is commit 60a0765: the half-rate converter, the repair stage's
-handling of markers between held trunks and the supply straps, the tree stage
-without mirroring, the core fixed at the release-1.1 outline, the twin bench,
-and the views, which a first clean build wrote and the release build rebuilt
-byte for byte. Commits after it change text only: records, the design review,
-the unit cell table, the layout pictures and the integration notes' tables
-printed from its build, the README, the SRAM address-pin reason in
-`signoff/orf.toml`, which gained release 1.2's routed figures,
-`runs/signoff.csv` from its recorded run, and the project's own rows in
-`signoff/pending`, which the sign-off command does not read.
+Release 1.3 is commit 9a42f97: release 1.2's RTL, the held bench with
+twin-return frames in four runs, the clock tree sized by spanning-tree length
+at the routed trunk figure, the trunk stage's clock checks on parasitics raised
+to the full route's, the final stage's bridging of same-net gaps on the trunks,
+the power table and bank occupancy in `make signoff`, and the views, which a
+development build of the same flow wrote and the release build rebuilt byte for
+byte. Commits after it change text only: the record, the run table, the
+README, the integration notes' tables printed from its build, the layout
+pictures, `runs/signoff.csv` from its recorded run, the SRAM address-pin reason
+in `signoff/orf.toml` and the project's own rows in `signoff/pending`, which
+the sign-off command does not read.
 
-Release 1.1 is commit d46a13c and stays buildable there, with the views of that
-commit. It gave SIGNOFF PASS from `make signoff` with every own check and from
-the `--release` run (record "Release 1.1 sign-off"). Release 1.0 is commit
-d8cf8f0. The views and where each is built are listed in the integration notes
-in doc/ ("Range-image outlier filter: integration notes", section "Views").
+Release 1.2 is commit 60a0765 (record "Release 1.2: converter at half rate"),
+not signed off on clock-tree slew and the mutant count at the release bars,
+both closed by release 1.3. Release 1.1 is commit d46a13c and stays buildable
+there, with the views of that commit. It gave SIGNOFF PASS from `make signoff`
+with every own check and from the `--release` run (record "Release 1.1
+sign-off"). Release 1.0 is commit d8cf8f0. The views and where each is built
+are listed in the integration notes in doc/ ("Range-image outlier filter:
+integration notes", section "Views").
 
 ## Targets and results
 
-Figures come from release 1.2: the `make signoff` run from an empty build
-folder at commit 60a0765 (sign-off command and own checks on one build, 8
-threads) and the `--release` run on the same build. Release 1.1's figures
-(commit d46a13c) stand beside each one that moved.
+Figures come from release 1.3: the `make signoff` run from an empty build
+folder at commit 9a42f97 (sign-off command and own checks on one build, 8
+threads) and the `--release` run on the same build. Release 1.2's figures
+(commit 60a0765) stand beside each one that moved.
 
-| target | specification | measured, release 1.2 | release 1.1 | run |
+| target | specification | measured, release 1.3 | release 1.2 | run |
 |---|---|---|---|---|
-| throughput | ceil(49/LANES) cycles a point, at most 15 | 13.000 at four lanes (goal 13) | 13.000 | bench `workload` |
-| size | at most 1.5 times the limits' 72,000 synthesized cells | 52,031 synthesized (converter 12,588), 63,661 placed | 59,381 (converter 20,378), 71,358 | `signoff` size, placement; runs/unit_cells.rst |
-| outline | die 2594.4 x 1863.2 um, 1.4:1 within 1% | 2594.4 x 1863.2 um, 1.392:1, 49.7% routed | 50.9% | `signoff` goals, placement |
-| cell area | none | 570,831 µm² | 627,442 µm² | `signoff` power |
-| setup, func, ss 1.60 V 100 C | no negative slack | +0.716 ns | +0.692 ns | `signoff` slack |
-| hold, every mode and corner | no negative slack | +0.027 ns (ff), +0.104 ns (tt), +0.287 ns (ss) | +0.047, +0.114, +0.255 ns | `signoff` slack |
-| bench, gate-level | every run passes | 12 of 12 on RTL, synthesized and final netlists; twin bench 4 of 4 | 12 of 12 | `signoff` bench, gatesim |
+| throughput | ceil(49/LANES) cycles a point, at most 15 | 13.000 at four lanes (goal 13) | same | bench `workload` |
+| size | at most 1.5 times the limits' 72,000 synthesized cells | 52,031 synthesized (converter 12,588), 63,491 placed | 63,661 placed | `signoff` size, placement; runs/unit_cells.rst |
+| outline | die 2594.4 x 1863.2 um, 1.4:1 within 1% | 2594.4 x 1863.2 um, 1.392:1, 49.7% routed | same | `signoff` goals, placement |
+| cell area | none | 570,452 µm² | 570,831 µm² | `signoff` power |
+| setup, func, ss 1.60 V 100 C | no negative slack; 0.5 ns kept | +0.706 ns | +0.716 ns | `signoff` slack |
+| hold, every mode and corner | no negative slack | +0.033 ns (ff), +0.087 ns (tt), +0.165 ns (ss) | +0.027, +0.104, +0.287 ns | `signoff` slack |
+| bench, gate-level | every run passes | 12 of 12 on RTL, synthesized and final netlists; twin bench 4 of 4 | same | `signoff` bench, gatesim |
 | internal checks | ring and queue invariants hold in every run | 12 of 12 runs, 6 of 6 planted faults caught | same | `make internal-checks`, `make internal-check-faults` |
-| mutants | 85% of 30, 70% of 20 in control | 26 of 30 with the twin bench, 25 of 30 with the held bench alone (the release bars' count); 18 of 20 | 26 of 30, 18 of 20 | `signoff` mutants |
+| mutants | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20 by the held bench alone, which the release bars count | 25 of 30 by the held bench (26 with the twin bench), 18 of 20 | `signoff` mutants |
 | coverage | 90% lines and branches | 100% lines, 100% branches | same | `signoff` coverage |
 | equivalence, RTL match | proved | pass | pass | `signoff` equiv, rtl |
 | four-state reset | no control output unknown after reset | 15 of 15 known | same | `make four-state` |
-| scan shift | every chain delivers its pattern | 8 of 8 chains, 8,543 flops, final netlist | 9,112 flops | `scripts/scan_shift.sh` |
-| insertion delay | at most 3.5 ns, both clocks, slow corner | 3.325 ns clk_core (skew 0.983 ns), 2.795 ns clk_cfg | 3.376 ns (0.843 ns), 2.756 ns | `scripts/clock_report.tcl` |
-| clock balance | clocks balanced to each other | clk_cfg mean 0.143 ns before clk_core | 0.246 ns | `scripts/clock_report.tcl` |
-| transitions | 0.75 ns data, 0.4 ns clock | no data pin over 0.75 ns; clock tree 0.401 ns slow (missed by 0.6 ps on one trunk net), 0.245 ns typical, 0.178 ns fast | 0.358, 0.219, 0.161 ns | `signoff` electrical, `scripts/clock_slew.tcl` |
-| register clock pins | 150 ps at typical | 114 ps | 118 ps | `signoff` clocks |
-| clock trunks | met4 and met5 only, double width | 108 trunk nets, none beyond pin access on met1 to met3 (met1 329 um, met2 982 um, met3 1,122 um within a routing tile of their pins), met4 28,076 um, met5 28,292 um, none single width | 113 nets, none | `scripts/check_trunks.tcl` |
+| scan shift | every chain delivers its pattern | 8 of 8 chains, 8,543 flops, final netlist | same | `scripts/scan_shift.sh` |
+| insertion delay | at most 3.5 ns, both clocks, slow corner | 3.240 ns clk_core (skew 0.829 ns), 2.794 ns clk_cfg | 3.325 ns (0.983 ns), 2.795 ns | `scripts/clock_report.tcl` |
+| clock balance | clocks balanced to each other | clk_cfg mean 0.126 ns before clk_core | 0.143 ns | `scripts/clock_report.tcl` |
+| transitions | 0.75 ns data, 0.4 ns clock (0.38 ns kept) | no data pin over 0.75 ns; clock tree 0.344 ns slow, 0.207 ns typical, 0.152 ns fast | 0.401, 0.245, 0.178 ns | `signoff` electrical, `scripts/clock_slew.tcl` |
+| register clock pins | 150 ps at typical | 112 ps | 114 ps | `signoff` clocks |
+| clock trunks | met4 and met5 only, double width | 135 trunk nets, none beyond pin access on met1 to met3 (met1 407 um, met2 1,051 um, met3 1,231 um within a routing tile of their pins), met4 29,943 um, met5 33,365 um, none single width | 108 nets, none | `scripts/check_trunks.tcl` |
 | routing | no overflow, no DRC marker, no antenna miss | 0 overflow, 0 router markers, 0 antenna nets, 0 opens and shorts | same | `signoff` routing, antenna |
-| wire length | none | 2,889,509 um | 3,049,381 um | `signoff` routing |
-| SRAM address pins | 40 ps, the macro's limit | 2 of 54 pins over 40 ps at the slow corner (at most 40.45 ps), at most 27.3 ps typical and 22.0 ps fast; a listed macro-pin exception | 6 of 54 over 40 ps (at most 40.5 ps) | `signoff/orf.toml`, `signoff` electrical |
-| power, workload | none | 93.7 mW (converter 11.98 mW) | 93.5 mW (converter 11.95 mW) | `signoff` power |
-| static IR drop | 3% per rail | 0.24% (4.31 mV) | 0.23% (4.15 mV) | `signoff` power, ir |
+| wire length | none | 2,893,521 um | 2,889,509 um | `signoff` routing |
+| SRAM address pins | 40 ps, the macro's limit | 3 of 54 pins over 40 ps at the slow corner (at most 40.41 ps), at most 27.5 ps typical and 22.0 ps fast; a listed macro-pin exception | 2 of 54 over 40 ps (at most 40.45 ps) | `scripts/sram_pin_slew.tcl`, `signoff` electrical |
+| power, workload | none | 94.5 mW (converter 11.99 mW, clock network 14.5 mW) | 93.7 mW (converter 11.98 mW, clock network 13.7 mW) | `signoff` power, `make power-table` |
+| static IR drop | 3% per rail | 0.24% (4.36 mV) | 0.24% (4.31 mV) | `signoff` power, ir |
 | DRC, LVS | clean | clean | clean | `signoff` drc, lvs |
-| hand-off models | agree with the flat block | 2,832 figures within 1% or 0.5 ps at every port and corner | same | `make check-views` |
+| hand-off models | agree with the flat block | 2,832 figures within 1% or 0.5 ps at every port and corner | 2,832 figures | `make check-views` |
 
 ## Build and test
 
@@ -103,16 +103,18 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   beside synthesis, floorplan and global placement, then `signoff run --early`
   on the placed database, the floorplan check, the aging-derate check, the
   four-state reset check, the internal checks, scan shift, and the negative
-  test of every own check. `.ci/run` passed in a clean clone of commit 55ae023
-  with an empty HOME in 642 s (10 min 42 s) on an idle machine, and in 768 s at
-  04a42e9 beside the release build's sign-off run.
+  test of every own check. `.ci/run` passed in a clean clone of commit aefaeb5
+  with an empty HOME in 722 s (12 min 2 s), beside a release build, and in
+  642 s at 55ae023 on an idle machine.
 - `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`,
   `make cts`, `make trunks`, `make route`, `make final`, `make gds` build the
   stages into `build/orf/`. The trunk stage (`make trunks`,
   `flow/trunk_route.tcl`) routes the clock trunks alone on met4 and met5
   between global and detailed routing, settles their antennas with diodes at
   the sinks, and then runs the trunk check and the clock checks with the
-  trunks extracted and every other net estimated. The full route and the
+  trunks extracted and every other net estimated, once as extracted and once
+  with the trunk capacitance raised by 1.45 to what the full route adds
+  (`build/orf/trunks/routed_estimate/`), which is what the tree is judged on. The full route and the
   repair stage hold the trunks as special wiring (`flow/trunk_hold.tcl`).
   `make views` writes the hand-off views (abstract LEF, a timing model per
   corner, the constraints of each mode, netlist) and `make handoff`
@@ -129,9 +131,11 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   (floorplan and utilization, per-unit cells, aging derate, four-state reset,
   internal checks and their planted faults, scan shift on the final netlist,
   insertion delay and skew, clock-net slew, trunk layers, the hand-off models
-  against the flat block, and the negative case of each), and fails if any of
-  them failed. From empty it took 2 h 34 min at 8 threads for release 1.1 and
-  1 h 46 min for release 1.2.
+  against the flat block, and the negative case of each), prints the workload
+  power by unit and group (`make power-table`) and the idle cycles of each
+  converter bank (`make bank-occupancy`), and fails if any of them failed.
+  From empty it took 2 h 34 min at 8 threads for release 1.1, 1 h 46 min for
+  release 1.2 and 1 h 58 min for release 1.3.
   `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. Items
   not met yet are listed in `signoff/pending` with their figure and cause.
 - `LANES=5 scripts/internal_checks.sh` and `LANES=7 scripts/internal_checks.sh`
@@ -140,7 +144,9 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   at 7.164 against 7 (listed under Open), so neither is part of `make signoff`
   or CI. `scripts/converter_banks.tcl` prints the worst slack between the
   converter's register groups on a placed database, which chose the adder
-  forms; it is a report, not a check.
+  forms; it is a report, not a check. `scripts/sram_pin_slew.tcl` prints the
+  transition at the 54 SRAM address pins at each corner on the final database,
+  the figures of the address-pin reason in `signoff/orf.toml`.
 
 ## Layout of the repository
 
@@ -161,31 +167,26 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
 
 Closed: specification, interface and design review record; RTL of every unit,
 with the half-rate converter of release 1.2 (design review R14 and R15 closed);
-reference model, testbench (12 runs, held for release 1.2), the twin bench and
-standing internal checks; constraints by mode; the flow from RTL to GDS with
-scan chains, clock trees sized by load at the routed wire figure, the trunk
-routing stage, the repair stage in the chain and hand-off views; setup and
-hold in every mode and corner, data transitions, capacitance, antennas, clock
-trunks on met4 and met5, register clock-pin slew and insertion delay on the
-routed layout; the converter at 12,588 cells, bit for bit the model's; release
-1.1 signed off; the repeatability of the clock-tree stage (one cell's mirroring
-differed between two builds of d46a13c; the stage no longer mirrors, and the two
-builds of release 1.2 are byte-equal in every database and view compared); CI with coverage.
+reference model, testbench (12 runs, with twin-return frames in four of them
+since release 1.3), the twin bench and standing internal checks; constraints
+by mode; the flow from RTL to GDS with scan chains, clock trees sized by load
+at the routed wire figure and spanning-tree length, the trunk routing stage
+judged on the full route's capacitance, the repair stage in the chain and
+hand-off views; setup and hold in every mode and corner, data transitions,
+capacitance, antennas, clock trunks on met4 and met5, clock-tree slew with
+margin, register clock-pin slew and insertion delay on the routed layout; the
+mutant count at the release bars by the held bench; the converter at 12,588
+cells, bit for bit the model's; releases 1.1 and 1.3 signed off; the
+repeatability of the flow (every database and view of the release build of
+release 1.3 byte-equal to the development build's, GDS and SPEF but for their
+date stamps); the power table by unit and group; CI with coverage.
 
 Open:
-- Clock-net slew of release 1.2: one trunk net (`clock_trunk_3_clk_core_1`, a
-  clkbuf_16 into 0.231 pF of routed wire) reads 0.401 ns at its far pins at the
-  slow corner against 0.4 ns. A trunk buffer half way along it, or a trunk
-  budget with margin for the longest second-level span, is the fix; none was
-  tried. The sign-off command's electrical check passes.
-- Mutants at the release bars: the held bench catches 25 of 30, one short of
-  the bar. The converter mutant that it misses moves a few points by about 750
-  units without changing a support count in its scenes. The twin bench catches
-  it, but an extra bench does not count at a release, and the held bench can't
-  take a new check without a change to a locked file.
-- Power did not fall with the cells (93.7 mW against 93.5 mW): the shared
-  banks switch on both parities and have no enables. Gating the input,
-  product and result banks is the next step.
+- Power did not fall with release 1.2's cells, and release 1.3's tree added
+  about 0.8 mW in the clock network (94.5 mW against 93.7 mW). The converter's input, gain-product and result banks hold no point in
+  63% of workload cycles and its shared rotation banks in 26% (`make
+  bank-occupancy`), and none has an enable, so gating those three banks is
+  the next step.
 - The converter stays above the plan's 12,000 cells, because timing kept
   Kogge-Stone in the pair banks.
 - Seven lanes (not built) give 7.164 cycles a point against 7 (design review
@@ -198,5 +199,10 @@ Open:
   (bench/inside), so they run in the project's own bench build and in CI, not
   in sign-off's bench, gate-level or mutant runs.
 - Six mutants of the default draw survive every bench, by the argument in the
-  record "Mutant survivors of the default draw", and a seventh, in the converter,
-  survives the held bench alone (above).
+  record "Mutant survivors of the default draw". The held bench catches the
+  twin-return survivor of release 1.2 on a few points a run, so a change of
+  the random traffic ahead of the twin frames can move that catch.
+- The trunk stage's raised estimate takes one factor (1.45) for every trunk,
+  the 90th percentile of release 1.2's build, and the tree's trunk figure
+  comes from the same build. A placement whose trunks pick up more coupling
+  than that can exceed the estimate.

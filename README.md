@@ -42,10 +42,12 @@ to the full route's, the final stage's bridging of same-net gaps on the trunks,
 the power table and bank occupancy in `make signoff`, and the views, which a
 development build of the same flow wrote and the release build rebuilt byte for
 byte. Commits after it change text only: the record, the run table, the
+specification's clock-tree text, the
 README, the integration notes' tables printed from its build, the layout
 pictures, `runs/signoff.csv` from its recorded run, the SRAM address-pin reason
-in `signoff/orf.toml` and the project's own rows in `signoff/pending`, which
-the sign-off command does not read.
+in `signoff/orf.toml`, the report script `scripts/sram_pin_slew.tcl` that gives
+those figures, and the project's own rows in `signoff/pending`, which the
+sign-off command does not read.
 
 Release 1.2 is commit 60a0765 (record "Release 1.2: converter at half rate"),
 not signed off on clock-tree slew and the mutant count at the release bars,

@@ -388,6 +388,6 @@ What was not done
   passed; the internal checks were run on them in ``make signoff`` and passed.
   The seven-lane build was not run again.
 * CI (``.ci/run``) passed in a clean clone of aefaeb5 with an empty HOME in
-  722 s, beside the first release build. It was not run again at 9a42f97,
-  whose change is in the final stage, which CI does not reach.
+  722 s, beside the first release build, and in a clean clone of 0b4a9b4
+  (the release commit with this record) in 886 s.
 

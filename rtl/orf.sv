@@ -124,6 +124,7 @@ module orf
   orf_axis_in u_axis_in (
     .clk                 (clk_core),
     .rst_n               (core_reset_n),
+    .scan_en             (scan_en),
     .s_axis_tvalid       (s_axis_tvalid),
     .s_axis_tready       (s_axis_tready),
     .s_axis_tdata        (s_axis_tdata),
@@ -388,6 +389,7 @@ module orf
   ) u_converter (
     .clk          (clk_core),
     .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
     .in_valid     (converter_valid),
     .in_range     (converter_range),
     .in_elevation (converter_elevation),
@@ -489,6 +491,7 @@ module orf
   orf_axis_out u_axis_out (
     .clk           (clk_core),
     .rst_n         (core_reset_n),
+    .scan_en       (scan_en),
     .reserve       (reserve),
     .can_reserve   (can_reserve),
     .result_valid  (support_done),

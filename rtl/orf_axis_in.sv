@@ -7,6 +7,7 @@ module orf_axis_in
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   input  logic                   s_axis_tvalid,
   output logic                   s_axis_tready,
@@ -55,13 +56,17 @@ module orf_axis_in
   logic        consume;
   logic        head_load;
   logic        spare_load;
+  logic        head_fill;
   logic        spare_valid_next;
+  logic        head_clock;
+  logic        spare_clock;
 
   assign register_config = {k, min_radius, min_support};
   assign accept = s_axis_tvalid & ready_q;
   assign consume = head_valid_q & command_ready;
   assign head_load = !head_valid_q | consume;
   assign spare_load = accept & head_valid_q & !consume;
+  assign head_fill = head_load & (spare_valid_q | accept);
 
   always_comb begin
     spare_valid_next = spare_valid_q;
@@ -87,24 +92,41 @@ module orf_axis_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_load & spare_valid_q) begin
+  // Each entry's data fields are clocked only at the edge that fills the entry. The head keeps its last beat
+  // while it is empty, which nothing reads without head_valid_q.
+  orf_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_fill),
+    .scan_en   (scan_en),
+    .gated_clk (head_clock)
+  );
+
+  orf_clock_gate u_spare_gate (
+    .clk       (clk),
+    .enable    (spare_load),
+    .scan_en   (scan_en),
+    .gated_clk (spare_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
+    if (spare_valid_q) begin
       head_data_q <= spare_data_q;
       head_last_q <= spare_last_q;
       head_user_q <= spare_user_q;
       head_config_q <= spare_config_q;
-    end else if (head_load) begin
+    end else begin
       head_data_q <= s_axis_tdata;
       head_last_q <= s_axis_tlast;
       head_user_q <= s_axis_tuser;
       head_config_q <= register_config;
     end
-    if (spare_load) begin
-      spare_data_q <= s_axis_tdata;
-      spare_last_q <= s_axis_tlast;
-      spare_user_q <= s_axis_tuser;
-      spare_config_q <= register_config;
-    end
+  end
+
+  always_ff @(posedge spare_clock) begin
+    spare_data_q <= s_axis_tdata;
+    spare_last_q <= s_axis_tlast;
+    spare_user_q <= s_axis_tuser;
+    spare_config_q <= register_config;
   end
 
   assign s_axis_tready = ready_q;

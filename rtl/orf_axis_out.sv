@@ -5,6 +5,7 @@
 module orf_axis_out (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        reserve,
   output logic        can_reserve,
   input  logic        result_valid,
@@ -72,9 +73,20 @@ module orf_axis_out (
   assign take_result = head_open & queue_empty & result_valid;
   assign push = result_valid & ~take_result;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_q[queue_write_q] <= incoming;
+  // Each queue entry is clocked only at the edge that pushes into it. The head stays on the free clock, because
+  // it drives m_axis_tdata directly.
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : entries
+    logic entry_clock;
+
+    orf_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push & (queue_write_q == 2'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      queue_q[entry] <= incoming;
     end
   end
 

@@ -12,6 +12,7 @@ module orf_converter
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic [15:0]          in_range,
   input  logic [15:0]          in_elevation,
@@ -225,7 +226,18 @@ module orf_converter
       end
     end
 
-    always_ff @(posedge clk) begin
+    // Every bank's data registers sit behind a clock gate that opens only when a point enters the bank. The
+    // valid bits stay on the free clock with their reset, and a bank's data is read only under its valid bit.
+    logic input_clock;
+
+    orf_clock_gate u_input_gate (
+      .clk       (clk),
+      .enable    (in_valid),
+      .scan_en   (scan_en),
+      .gated_clk (input_clock)
+    );
+
+    always_ff @(posedge input_clock) begin
       input_tag_q <= in_tag;
       range_q <= in_range;
       elevation_q <= in_elevation;
@@ -257,24 +269,46 @@ module orf_converter
     assign source = reentry ? last_x_q : WIDTH'({range_q, 4'b0000});
     assign angle = reentry ? last_side_q[15:0] : elevation_q;
 
+    // bank clocks
+    logic bank_load [ROTATION_STAGES];
+    logic bank_clock [ROTATION_STAGES];
+
+    for (genvar bank = 0; bank < ROTATION_STAGES; bank++) begin : bank_gates
+      if (bank == 0) begin : fold
+        assign bank_load[bank] = reentry | input_valid_q;
+      end else begin : pair
+        assign bank_load[bank] = valid_q[bank-1];
+      end
+
+      orf_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (bank_load[bank]),
+        .scan_en   (scan_en),
+        .gated_clk (bank_clock[bank])
+      );
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         for (int bank = 0; bank < ROTATION_STAGES; bank++) begin
           valid_q[bank] <= 1'b0;
         end
       end else begin
-        valid_q[0] <= reentry | input_valid_q;
+        valid_q[0] <= bank_load[0];
         for (int bank = 1; bank < ROTATION_STAGES; bank++) begin
           valid_q[bank] <= valid_q[bank-1];
         end
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bank_clock[0]) begin
       azimuth_pass_q[0] <= reentry;
       tag_q[0] <= reentry ? last_tag_q : input_tag_q;
       side_q[0] <= reentry ? ELEVATION_WIDTH'(last_y_q) : ELEVATION_WIDTH'(azimuth_q);
-      for (int bank = 1; bank < ROTATION_STAGES; bank++) begin
+    end
+
+    for (genvar bank = 1; bank < ROTATION_STAGES; bank++) begin : carried
+      always_ff @(posedge bank_clock[bank]) begin
         azimuth_pass_q[bank] <= azimuth_pass_q[bank-1];
         tag_q[bank] <= tag_q[bank-1];
         side_q[bank] <= side_q[bank-1];
@@ -303,7 +337,7 @@ module orf_converter
 
       logic signed [RESIDUAL_WIDTH-1:0] residual_q;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge bank_clock[bank]) begin
         residual_q <= RESIDUAL_WIDTH'(next_residual[bank]);
       end
 
@@ -319,7 +353,7 @@ module orf_converter
         assign odd_residual = step_angle(residual[bank-1], 2 * bank, ANGLE_FORM);
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge bank_clock[bank]) begin
         odd_positive_q[bank] <= !odd_residual[ANGLE_WIDTH-1];
       end
 
@@ -333,7 +367,7 @@ module orf_converter
 
     assign negated_source = add_or_subtract('0, source, 1'b1, SINGLE_FORM);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bank_clock[0]) begin
       x_q[0] <= flip ? negated_source : source;
       y_q[0] <= (flip == zero_positive) ? negated_source : source;
     end
@@ -353,7 +387,7 @@ module orf_converter
       assign odd_x = add_or_subtract(x_q[stage-1], y_q[stage-1] >>> ODD, odd_positive, PAIR_FORM);
       assign odd_y = add_or_subtract(y_q[stage-1], x_q[stage-1] >>> ODD, !odd_positive, PAIR_FORM);
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge bank_clock[stage]) begin
         x_q[stage] <= add_or_subtract(odd_x, odd_y >>> EVEN, even_positive, PAIR_FORM);
         y_q[stage] <= add_or_subtract(odd_y, odd_x >>> EVEN, !even_positive, PAIR_FORM);
       end
@@ -372,7 +406,16 @@ module orf_converter
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic last_clock;
+
+    orf_clock_gate u_last_gate (
+      .clk       (clk),
+      .enable    (valid_q[ROTATION_STAGES-1]),
+      .scan_en   (scan_en),
+      .gated_clk (last_clock)
+    );
+
+    always_ff @(posedge last_clock) begin
       last_azimuth_pass_q <= azimuth_pass_q[ROTATION_STAGES-1];
       last_tag_q <= tag_q[ROTATION_STAGES-1];
       last_side_q <= side_q[ROTATION_STAGES-1];
@@ -401,7 +444,16 @@ module orf_converter
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic product_clock;
+
+    orf_clock_gate u_product_gate (
+      .clk       (clk),
+      .enable    (last_valid_q & last_azimuth_pass_q),
+      .scan_en   (scan_en),
+      .gated_clk (product_clock)
+    );
+
+    always_ff @(posedge product_clock) begin
       product_tag_q <= last_tag_q;
       x_low_q <= LOW_PRODUCT_WIDTH'(partial_product(last_x_q, GAIN_XY_PLUS, GAIN_XY_MINUS, 0, LOW_GAIN_BITS));
       x_high_q <= partial_product(last_x_q, GAIN_XY_PLUS, GAIN_XY_MINUS, LOW_GAIN_BITS, GAIN_BITS + 1);
@@ -426,7 +478,16 @@ module orf_converter
       end
     end
 
-    always_ff @(posedge clk) begin
+    logic result_clock;
+
+    orf_clock_gate u_result_gate (
+      .clk       (clk),
+      .enable    (product_valid_q),
+      .scan_en   (scan_en),
+      .gated_clk (result_clock)
+    );
+
+    always_ff @(posedge result_clock) begin
       result_tag_q <= product_tag_q;
       x_result_q <= rounded(x_low_q, x_high_q);
       y_result_q <= rounded(y_low_q, y_high_q);

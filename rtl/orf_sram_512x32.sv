@@ -39,6 +39,20 @@ module orf_sram_512x32 (
 
   always_ff @(posedge clk) begin
     write_q <= write;
+  end
+
+  // The address and write data are clocked only with a request. They load with select, not select_q, or a
+  // request would reach the macro with the previous request's address.
+  logic request_clock;
+
+  orf_clock_gate u_request_gate (
+    .clk       (clk),
+    .enable    (select),
+    .scan_en   (scan_en),
+    .gated_clk (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
     address_inverted_q <= ~address;
     write_data_q <= write_data;
   end

@@ -138,6 +138,16 @@ power-table:
 bank-occupancy:
 	scripts/bank_occupancy.sh
 
+# Saving of each planned clock gate, from the power table, routed database and bank occupancy of
+# an ungated build
+.PHONY: gating-estimate
+GATING_POWER ?= build/signoff/orf/power/instances.tsv
+GATING_DB ?= $(BUILD)/final/orf.odb
+GATING_OCCUPANCY ?= build/simchecks/bank_occupancy/workload/run.log
+gating-estimate:
+	$(PYTHON) scripts/gating_estimate.py $(GATING_POWER) --db $(GATING_DB) --occupancy $(GATING_OCCUPANCY) \
+	  --fractions scripts/gating_open_fractions.tsv --limits signoff/orf.limits.toml --work build/gating_estimate
+
 # Testbench runs with the internal checks bound into the RTL, and each planted fault that one of
 # them or the scan-mode run must catch
 .PHONY: internal-checks internal-check-faults
@@ -181,12 +191,24 @@ negative-tests: $(BUILD)/place/global.odb $(BUILD)/place/stitched.odb
 	  tclsh scripts/check_aging_derate.tcl $$case > $$log 2>&1; \
 	  verdict $$? $$case "$$(sed -n 's/^# expect: //p' $$case)" $$log; \
 	done; \
+	for case in tests/cases/trunk_calibration_*.spef; do \
+	  log=$(BUILD)/negative/$$(basename $$case).log; \
+	  CALIBRATION_TRUNK_SPEF=$$case $(OPENROAD) scripts/trunk_calibration.tcl < /dev/null > $$log 2>&1; \
+	  verdict $$? $$case "$$(sed -n 's|^// expect: ||p' $$case)" $$log; \
+	done; \
 	log=$(BUILD)/negative/power_table_unknown_instance.log; \
 	$(PYTHON) scripts/power_table.py tests/cases/power_table_unknown_instance.tsv > $$log 2>&1; \
 	verdict $$? tests/cases/power_table_unknown_instance.tsv "matches no unit rule" $$log; \
 	log=$(BUILD)/negative/bank_occupancy_cut_short.log; \
 	scripts/bank_occupancy.sh tests/cases/bank_occupancy_cut_short.sv > $$log 2>&1; \
 	verdict $$? tests/cases/bank_occupancy_cut_short.sv "did not end with BENCH PASS" $$log; \
+	log=$(BUILD)/negative/gating_fractions_missing_group.log; \
+	$(PYTHON) scripts/gating_estimate.py $(GATING_POWER) --db $(GATING_DB) --occupancy $(GATING_OCCUPANCY) \
+	  --fractions tests/cases/gating_fractions_missing_group.tsv --work $(BUILD)/negative/gating > $$log 2>&1; \
+	verdict $$? tests/cases/gating_fractions_missing_group.tsv "gives no open fraction for group output.queue2" $$log; \
+	log=$(BUILD)/negative/gate_activity_bare_cell.log; \
+	scripts/bank_occupancy.sh tests/cases/gate_activity_bare_cell.sv > $$log 2>&1; \
+	verdict $$? tests/cases/gate_activity_bare_cell.sv "no line for orf_tb.dut.u_bare_gate.gate" $$log; \
 	echo "negative tests: $$passed passed, $$failed failed"; \
 	[ $$failed = 0 ]
 

@@ -308,6 +308,76 @@ The runs named here are those of commit edcf5c0 and its release build.
      - open at seven lanes: 7.164 cycles a point, the other eleven runs
        pass; four lanes are built
 
+Release 1.4: clock gating for power
+-----------------------------------
+
+Release 1.3 drew 94.5 mW on the workload, and the converter's data registers,
+the stream queues and the SRAM request registers loaded on every cycle although
+they hold a point in only part of them. Release 1.4 puts those groups behind
+clock gates. A review of that plan against the requirements found these faults.
+The runs named here are those of commit c2a5a3c, the first gated RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 20 9
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+     - status
+   * - R17
+     - Gating whole queue entries and the output head, flags included, keeps
+       ``m_axis_tvalid`` high after the DMA takes a beat, so the beat is taken
+       again at every edge. On the input side the spare entry's valid flag
+       stays set after it drains and holds ``s_axis_tready`` low for good.
+     - medium
+     - Only the data fields of queue entries are gated. Valid flags,
+       pointers, counts, ``s_axis_tready``, ``m_axis_tvalid`` and the output
+       head stay on the free clock with their reset.
+     - the held bench's twelve runs (back-pressure and empty frames
+       included) on the RTL and both netlists
+     - closed on the RTL: twelve of twelve runs pass
+   * - R18
+     - The queue loads depend on ``s_axis_tvalid`` and ``m_axis_tready`` in the
+       same cycle, so their enables cannot come from a register. A wrapper
+       gate enabled by ``select_q`` instead of ``select`` lands a write at the
+       previous read's address.
+     - medium
+     - Converter enables come from valid registers. Queue and wrapper enables
+       are logic enables (``head_fill``, ``spare_load``, a push into an
+       entry, ``select``), timed at each gate's own clock pin against the
+       port budgets.
+     - the held bench on the RTL and both netlists, and the setup of every
+       gate enable at the slow corner, listed in the record
+       "Release 1.4: clock gating for power"
+     - closed on the RTL: twelve of twelve runs pass; enable timing in
+       the record
+   * - R19
+     - A mutant that holds a converter or wrapper enable high changes no
+       output. The held bench sits at the bar (26 of 30) and is not changed,
+       and the mutant check cannot prove such a mutant equivalent on this
+       design, so one in the draw fails the release bars.
+     - medium
+     - The mutant check runs on the first gated RTL. A gate-enable survivor is
+       listed with its number and the test that would catch it, which waits
+       until the bench can change. The design and the draw are not changed.
+     - ``signoff run --only mutants`` on commit c2a5a3c and the release run
+     - open: survivors 23 (``bank_load[6]`` stuck at 1) and 105
+       (``product_valid_q`` stuck at 1) are gate enables; listed
+   * - R20
+     - The 90.0 mW target sat inside the plan's 4 to 6 mW estimate with
+       0.3 mW of margin at its low end, and the leaf buffers below each new
+       gate were not counted.
+     - low
+     - Each group's saving is derived first from release 1.3's per-instance
+       workload power, leaf buffers included. With less than 1 mW of margin
+       the next groups are named before synthesis.
+     - ``make gating-estimate`` beside the measured power table
+       (``make power-table``)
+     - see the record
+
 Later changes
 -------------
 

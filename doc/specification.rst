@@ -155,7 +155,10 @@ write data) at the rising edge, so the macro sees it one cycle after the
 control logic asserts it. The macro latches the request at the next rising
 edge, its read data appears after the falling edge, and the wrapper registers it
 at the following rising edge in flops at the macro face. A read therefore
-returns its word three cycles after the request. The address register holds the
+returns its word three cycles after the request. The address and write-data
+registers are clocked through a clock gate enabled by ``select``, so they hold
+between requests, while the chip-select and write-enable registers stay on the
+free clock. The address register holds the
 inverted address and drives each macro pin through a ``sky130_fd_sc_hd__buf_16``
 and a ``sky130_fd_sc_hd__clkinv_16`` beside the pin, because the macro allows
 only 40 ps of transition on its address pins. ``csb0``
@@ -416,7 +419,9 @@ point, open a column (column 0 or a later one), close the open column, end the
 open frame, or close and end after this beat. The framing state and the sticky
 status bits change at the edge where the writer takes the command. A status
 clear acts at the first ``clk_core`` edge that sees it, and an event at that
-edge wins.
+edge wins. The data fields of each entry (beat, last, user and configuration)
+are clocked only at the edge that fills the entry, so an empty head keeps its
+last beat, which nothing reads while the head is not valid.
 
 **Column writer.** Columns take slots 0 to 5 in rotation. A slot holds busy,
 the written count (0 to 256), closed, first, last and its frame's
@@ -472,7 +477,9 @@ only every second cycle. So no bank ever holds two points, and no arbitration is
 needed. Each bank carries a side word beside x and y, the azimuth on the
 elevation pass and the elevation's y (which gives z) on the azimuth pass. After
 the azimuth pass leaves bank 10, the gain products for x, y and z are formed in
-bank 20 and rounded and saturated in bank 21, so the latency is 21 cycles. The
+bank 20 and rounded and saturated in bank 21, so the latency is 21 cycles.
+The data registers of each bank are clocked only when a point enters it (see
+clock gating below), and the valid bits run on the free clock. The
 elevation rotation at 23 bits gives the same values as at 22, because they stay
 within 22 bits at every iteration, which was checked over every angle at range
 65535.
@@ -496,7 +503,9 @@ and compares with the minimum support in one cycle.
 
 **Output stage.** A four-entry buffer with the issue credit, outputs from
 flops, and the running dropped and empty totals, which trail the stream by one
-beat so that ``m_axis_tready`` only selects the published totals.
+beat so that ``m_axis_tready`` only selects the published totals. The three
+entries behind the head are clocked only when a beat is pushed into them. The
+head itself drives ``m_axis_tdata`` and stays on the free clock.
 
 Clocks, resets and modes
 ------------------------
@@ -543,6 +552,77 @@ to their defaults and holds the AXI4-Lite ready and valid outputs low. Frames
 in progress keep the copy that their slots hold. The cycle in which each port
 first accepts a transfer after a reset is given in the interface
 specification.
+
+Clock gating
+~~~~~~~~~~~~
+
+Register groups that are idle for a known share of cycles sit behind an
+``orf_clock_gate``. The gate's enable is the condition on which the whole group
+loads, so a closed gate changes no value that is read. The group's flags,
+pointers, counts and valid bits stay on the free clock with their reset.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - unit
+     - gated registers
+     - gates
+     - enable
+   * - register array
+     - each point's coordinates and present bit
+     - 70
+     - write of that point, or reset
+   * - window loader
+     - the issued centre's values, each entry of the centre queue
+     - 4
+     - issue, the centre's arrival at that entry, or reset
+   * - column writer
+     - each slot's configuration, the frame register
+     - 7
+     - their load conditions
+   * - register file
+     - configuration registers
+     - 1
+     - a write to k, minimum radius or minimum support, or reset
+   * - converter, input bank
+     - range, elevation, azimuth, tag
+     - 1
+     - ``in_valid``
+   * - converter, fold bank
+     - x, y, residual angle and direction bit, tag, pass, side word
+     - 1
+     - a new point or a re-entry from bank 10
+   * - converter, banks 3 to 10
+     - the same fields
+     - 8
+     - valid bit of the bank before
+   * - converter, banks 20 and 21
+     - gain products, results and tags
+     - 2
+     - valid bit of bank 10 on the azimuth pass, of bank 20
+   * - input stage
+     - head entry, spare entry (beat, last, user, configuration)
+     - 2
+     - the entry is filled by a beat
+   * - output stage
+     - each of the three queue entries behind the head
+     - 3
+     - a push into that entry
+   * - SRAM wrapper
+     - address and write data
+     - 6
+     - ``select``
+
+The converter's enables come from its valid registers. The stream and wrapper
+enables are logic enables that depend on ``s_axis_tvalid``, ``m_axis_tready``
+or ``select`` in the same cycle, and each must meet the gate's setup at the
+gate's own clock pin, which the tree reaches one leaf level before the
+registers. The input port budget leaves about 12.72 - 0.38 - 4.5 - 1.0 = 6.8 ns
+for the port wire and the load condition, and the output side about
+12.72 - 0.38 - 6.4 - 1.0 = 4.9 ns.
+
+Modes
+~~~~~
 
 The modes are ``func`` and ``shift``. In ``shift`` both clock pins run at 20 MHz
 from the tester. Scan is full, with eight chains, each inside one clock domain,

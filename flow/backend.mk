@@ -1,7 +1,7 @@
 # Clock trees, routing, the final views and the clock checks of the level orf.
 # OpenROAD reads its standard input once the script ends, so it gets none.
 .PHONY: cts trunks route eco final gds clock-checks clock-negative-tests signoff views handoff \
-  check-views views-negative-tests pin-table clock-insertion
+  check-views views-negative-tests pin-table clock-insertion trunk-calibration
 
 BACKEND := flow/corners.tcl $(COMMON)
 MACRO_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -203,3 +203,11 @@ pin-table: $(FINAL_DB)
 
 clock-insertion: views
 	$(VIEW_CHECK) tclsh scripts/clock_insertion.tcl
+
+# Each trunk net's estimated length and its capacitance at the trunk stage
+# and after the full route, against the wire figures of the tree and trunk
+# stages. The target has no prerequisites and reads the build as it stands,
+# because it also serves the build of an earlier release, which these
+# sources would otherwise start to rebuild.
+trunk-calibration:
+	$(OPENROAD) scripts/trunk_calibration.tcl < /dev/null

@@ -29,15 +29,16 @@ set trunk_group_load [expr {0.97 * $trunk_load}]
 # double width, and their length is taken as the longer of the Steiner
 # estimate and the rectilinear spanning tree, because the trunk router joins
 # a few far sinks nearly pin to pin. The trunk figure is the fully routed and
-# extracted capacitance of release 1.2's trunks over that length, which 97
-# of 100 nets stay under. The signals routed later beside and beneath a trunk
-# add a median 27% to what the trunk stage extracts.
+# extracted capacitance of release 1.3's trunks over that length, which 97%
+# of its 119 trunk-buffer nets stay under (make trunk-calibration). Release
+# 1.2's trunks gave 0.000240. The signals routed later beside and beneath a
+# trunk add a median 28% to what the trunk stage extracts.
 set leaf_wire {0.000180 1.15}
-set trunk_wire {0.000240 1.0}
+set trunk_wire {0.000274 1.0}
 
 # The root's run down the column lies in the trunk channel, where few
-# signals pass. Release 1.2's routed root read 0.000146 pF/um, so it is
-# counted at 0.000170.
+# signals pass. The routed root read 0.000146 pF/um on release 1.2 and
+# 0.000151 on release 1.3, so it is counted at 0.000170.
 set root_wire {0.000170 1.0}
 
 # Input capacitance of a master's pin, from the slow library

@@ -662,11 +662,12 @@ switch $step {
     }
 
     # The same parasitics with every capacitance raised by what the signals
-    # routed later add to a trunk. On release 1.2 the routed block's trunks
-    # read 1.27 times their trunk-stage capacitance at the median and 1.45 at
-    # the 90th percentile, so the clock checks are also run on a copy raised
-    # by 1.45 to judge the tree before the full route.
-    set routed_factor 1.45
+    # routed later add to a trunk. On release 1.3 the routed block's trunks
+    # read 1.28 times their trunk-stage capacitance at the median and 1.53 at
+    # the 90th percentile (1.27 and 1.45 on release 1.2), so the clock checks
+    # are also run on a copy raised by 1.53 to judge the tree before the full
+    # route.
+    set routed_factor 1.53
     file mkdir $out/routed_estimate
     foreach corner {slow fast typical} {
       set input [open $out/orf_$corner.spef]

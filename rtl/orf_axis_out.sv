@@ -37,7 +37,7 @@ module orf_axis_out (
 
   beat_t      incoming;
   beat_t      head_q;
-  beat_t      queue_q [QUEUE_DEPTH];
+  beat_t [QUEUE_DEPTH-1:0] queue_q;
   logic [1:0] queue_read_q;
   logic [1:0] queue_write_q;
   logic [1:0] queue_count_q;

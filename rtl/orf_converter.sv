@@ -245,13 +245,16 @@ module orf_converter
     end
 
     // Each bank carries a side word beside x and y: the azimuth on the elevation pass and the elevation's y,
-    // which gives z, on the azimuth pass.
-    logic                          valid_q [ROTATION_STAGES];
-    logic                          azimuth_pass_q [ROTATION_STAGES];
-    logic [TAG_WIDTH-1:0]          tag_q [ROTATION_STAGES];
-    logic [ELEVATION_WIDTH-1:0]    side_q [ROTATION_STAGES];
-    logic signed [WIDTH-1:0]       x_q [ROTATION_STAGES];
-    logic signed [WIDTH-1:0]       y_q [ROTATION_STAGES];
+    // which gives z, on the azimuth pass. Fields that banks on different gated clocks write are packed, so that
+    // each bank's slice is a plain register rather than a memory with a write port on every clock.
+    typedef logic signed [WIDTH-1:0] word_t;
+
+    logic                                            valid_q [ROTATION_STAGES];
+    logic [ROTATION_STAGES-1:0]                      azimuth_pass_q;
+    logic [ROTATION_STAGES-1:0][TAG_WIDTH-1:0]       tag_q;
+    logic [ROTATION_STAGES-1:0][ELEVATION_WIDTH-1:0] side_q;
+    word_t [ROTATION_STAGES-1:0]                     x_q;
+    word_t [ROTATION_STAGES-1:0]                     y_q;
 
     logic                          last_valid_q;
     logic                          last_azimuth_pass_q;
@@ -270,8 +273,8 @@ module orf_converter
     assign angle = reentry ? last_side_q[15:0] : elevation_q;
 
     // bank clocks
-    logic bank_load [ROTATION_STAGES];
-    logic bank_clock [ROTATION_STAGES];
+    logic [ROTATION_STAGES-1:0] bank_load;
+    logic [ROTATION_STAGES-1:0] bank_clock;
 
     for (genvar bank = 0; bank < ROTATION_STAGES; bank++) begin : bank_gates
       if (bank == 0) begin : fold
@@ -328,7 +331,7 @@ module orf_converter
     // Residual angle, a bank ahead of x and y. Bank k holds t(2k+2) and the direction of iteration 2k+1.
     // After iteration i the residual stays within atan_value(i-1), below 2^(19-i), so bank k keeps
     // 18-2k bits.
-    logic                          odd_positive_q [ROTATION_STAGES];
+    logic [ROTATION_STAGES-1:0]    odd_positive_q;
     logic signed [ANGLE_WIDTH-1:0] next_residual [ROTATION_STAGES-1];
     logic signed [ANGLE_WIDTH-1:0] residual [ROTATION_STAGES-1];
 

@@ -132,8 +132,10 @@ scan-shift: $(BUILD)/place/stitched.odb
 # Workload power by unit and group from the sign-off command's power table,
 # and the idle cycles of each converter bank on the workload run
 .PHONY: power-table bank-occupancy
+POWER_BEFORE ?= runs/power_release_1_3.tsv
 power-table:
-	$(PYTHON) scripts/power_table.py build/signoff/orf/power/instances.tsv --limits signoff/orf.limits.toml
+	$(PYTHON) scripts/power_table.py build/signoff/orf/power/instances.tsv --limits signoff/orf.limits.toml \
+	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE))
 
 bank-occupancy:
 	scripts/bank_occupancy.sh
@@ -199,6 +201,10 @@ negative-tests: $(BUILD)/place/global.odb $(BUILD)/place/stitched.odb
 	log=$(BUILD)/negative/power_table_unknown_instance.log; \
 	$(PYTHON) scripts/power_table.py tests/cases/power_table_unknown_instance.tsv > $$log 2>&1; \
 	verdict $$? tests/cases/power_table_unknown_instance.tsv "matches no unit rule" $$log; \
+	log=$(BUILD)/negative/power_table_before_unparsed.log; \
+	$(PYTHON) scripts/power_table.py build/signoff/orf/power/instances.tsv \
+	  --before tests/cases/power_table_before_unparsed.tsv > $$log 2>&1; \
+	verdict $$? tests/cases/power_table_before_unparsed.tsv "power_table_before_unparsed.tsv:8: unparsed summary line" $$log; \
 	log=$(BUILD)/negative/bank_occupancy_cut_short.log; \
 	scripts/bank_occupancy.sh tests/cases/bank_occupancy_cut_short.sv > $$log 2>&1; \
 	verdict $$? tests/cases/bank_occupancy_cut_short.sv "did not end with BENCH PASS" $$log; \

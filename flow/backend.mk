@@ -1,7 +1,7 @@
 # Clock trees, routing, the final views and the clock checks of the level orf.
 # OpenROAD reads its standard input once the script ends, so it gets none.
 .PHONY: cts trunks route eco final gds clock-checks clock-negative-tests signoff views handoff \
-  check-views views-negative-tests pin-table clock-insertion trunk-calibration
+  check-views views-negative-tests pin-table clock-insertion trunk-calibration gate-enable-slack
 
 BACKEND := flow/corners.tcl $(COMMON)
 MACRO_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -200,6 +200,10 @@ views-negative-tests: views
 # corner, for the integration notes
 pin-table: $(FINAL_DB)
 	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/pin_table.tcl < /dev/null
+
+# Setup slack at the enable of every clock gate, slow corner
+gate-enable-slack: $(FINAL_DB)
+	CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(BUILD)/final/orf_slow.spef $(OPENROAD) scripts/gate_enable_slack.tcl < /dev/null
 
 clock-insertion: views
 	$(VIEW_CHECK) tclsh scripts/clock_insertion.tcl

@@ -89,3 +89,9 @@ top = "orf_scene_tb"
 files = ["tb/orf_model_pkg.sv", "tests/orf_scene_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
+
+# Release 1.4 gates the converter banks, stream queues and SRAM request registers to bring the
+# workload power from release 1.3's 94.5 mW to this release's own target
+[[goal]]
+figure = "power_mw"
+max = 90.0

@@ -38,8 +38,8 @@ set trunk_wire {0.000274 1.0}
 
 # The root's run down the column lies in the trunk channel, where few
 # signals pass. The routed root read 0.000146 pF/um on release 1.2 and
-# 0.000151 on release 1.3, so it is counted at 0.000170.
-set root_wire {0.000170 1.0}
+# 0.000151 on release 1.3, so it is counted at 0.000160.
+set root_wire {0.000160 1.0}
 
 # Input capacitance of a master's pin, from the slow library
 set pin_caps [dict create]
@@ -153,6 +153,26 @@ proc place_at {inst x y} {
   set master [$inst getMaster]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
+}
+
+# The root's load, or the larger of two roots' loads where a second root
+# beside the pin drives the lower drivers of the column. Returns the load and
+# the number of drivers on the first root, 0 for a single root.
+proc root_split {drivers root_point} {
+  set single [load_of $drivers $::root_wire $root_point]
+  set best [list $single 0]
+  if {$single <= $::trunk_load || [llength $drivers] < 2} {
+    return $best
+  }
+  set sorted [lsort -integer -decreasing -index 1 $drivers]
+  for {set upper 1} {$upper < [llength $sorted]} {incr upper} {
+    set load [expr {max([load_of [lrange $sorted 0 [expr {$upper - 1}]] $::root_wire $root_point],
+                        [load_of [lrange $sorted $upper end] $::root_wire $root_point])}]
+    if {$load < [lindex $best 0]} {
+      set best [list $load $upper]
+    }
+  }
+  return $best
 }
 
 # A column driver stands at its group's height, within the column
@@ -403,6 +423,7 @@ foreach clock {clk_core clk_cfg} {
   set step [dbu $met5_pitch]
   set driver_pin [master_pin_cap $buffer_master A]
   set level 1
+  set split 0
   while {1} {
     set points [sink_points $sinks]
     set column {}
@@ -431,11 +452,12 @@ foreach clock {clk_core clk_cfg} {
         set groups [column_groups $items $column]
         set heights [column_heights $groups $column $step]
         set drivers [lmap y $heights {list $pin_x $y $driver_pin {}}]
-        set root_load [load_of $drivers $root_wire $root_point]
+        lassign [root_split $drivers $root_point] root_load split
         if {$root_load <= $trunk_load} {
           break
         }
-        set reach [expr {($trunk_load - [llength $drivers] * $driver_pin) / [tcl::mathop::* {*}$root_wire]}]
+        set lower_drivers [expr {[llength $drivers] - $split}]
+        set reach [expr {($trunk_load - $lower_drivers * $driver_pin) / [tcl::mathop::* {*}$root_wire]}]
         set raised [expr {$root_y - [dbu $reach]}]
         puts [format "%s: %d column drivers%s down to y %.0f um give the root %.3f pF" $clock [llength $drivers] \
           [expr {$pulled ? " over [llength $items] pulled buffers" : ""}] [um [tcl::mathfunc::min {*}$heights]] $root_load]
@@ -492,8 +514,18 @@ foreach clock {clk_core clk_cfg} {
       [um [tcl::mathfunc::min {*}$heights]] [um [tcl::mathfunc::max {*}$heights]] \
       [expr {$pulled ? ", trunk level [expr {$level + 1}] with $pulled_count buffers pulled towards it" : ""}]]
   }
-  puts "$clock: [llength $mouths] drivers below the root"
-  add_buffer $buffer_master clock_root_$clock $port_net $mouths {*}$root_point
+  # Mouths are in rising height, so a second root takes the lowest of them
+  if {[llength $column] && $split} {
+    set lower [lrange $mouths 0 end-$split]
+    set upper [lrange $mouths end-[expr {$split - 1}] end]
+    puts "$clock: [llength $mouths] drivers below two roots, [llength $upper] on the first and\
+      [llength $lower] lower in the column on the second"
+    add_buffer $buffer_master clock_root_$clock $port_net $upper {*}$root_point
+    add_buffer $buffer_master clock_root_${clock}_2 $port_net $lower {*}$root_point
+  } else {
+    puts "$clock: [llength $mouths] drivers below the root"
+    add_buffer $buffer_master clock_root_$clock $port_net $mouths {*}$root_point
+  }
 }
 detailed_placement
 check_placement

@@ -189,7 +189,10 @@ Every column leaves as exactly 256 beats in input order, whatever was received.
 The output follows AXI4-Stream: once ``m_axis_tvalid`` is high, the beat is held
 until ``m_axis_tready`` takes it. Back-pressure on the output stops the filter
 within a few points, and then the input through the slots. ``m_axis_tvalid`` is
-low during a core reset.
+low during a core reset. ``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tuser``
+come from the head register, which is on the free clock, so they change only at
+an edge where a new beat enters the head, as in earlier releases. The three
+queue entries behind the head are clock-gated and clocked only on a push.
 
 A frame's last column can leave only when the frame's end is known, that is
 after its ``tuser[1]`` beat or the next start of frame. A frame's first outputs
@@ -358,6 +361,7 @@ synchroniser edges drop out of the count above. A domain then leaves reset at
 edge 1, and the earliest input transfer and the earliest AXI4-Lite handshake
 complete at edge 2 of their clocks. With ``scan_en``
 at 1 every register shifts from ``scan_in[i]`` to ``scan_out[i]`` along chain
-``i``, all clock gates are open, and the SRAMs are deselected. Chains 0 to 6
+``i``, all clock gates are open (those of the converter banks, stream queue
+entries and SRAM request registers included), and the SRAMs are deselected. Chains 0 to 6
 are clocked by ``clk_core`` and chain 7 by ``clk_cfg``. Shift runs at 20 MHz on
 both clock pins.

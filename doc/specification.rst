@@ -743,11 +743,11 @@ every driver to a load budget that includes its estimated wire: a leaf
 0.20 pF, which keeps clock transitions near 0.35 ns at the slow corner. A
 trunk's length is taken as the longer of the Steiner estimate and the
 rectilinear spanning tree of its pins, because the trunk router joins a few
-far sinks almost pin to pin, and its wire is counted at 0.000240 pF/µm. That
+far sinks almost pin to pin, and its wire is counted at 0.000274 pF/µm. That
 is the capacitance of the fully routed and extracted trunks of the previous
-release over this length, which 97 of 100 trunk nets stayed under. The root's
+release over this length, which 97% of its trunk nets stayed under. The root's
 run down the column lies in the channel, where few signals pass, and is
-counted at 0.000170 pF/µm against 0.000146 pF/µm measured. Leaf buffers drive clusters of
+counted at 0.000160 pF/µm against 0.000151 pF/µm measured. Leaf buffers drive clusters of
 free registers. Each clock gate is copied once for each group of its leaf
 buffers and placed at the group's centre, at the depth of the first trunk
 level, so gated and free registers are the same number of stages from the pin.
@@ -759,12 +759,15 @@ next, so the root runs down the column on met4 and every trunk leaves along the
 corridor in met5 routing tiles of its own. A met5 tile holds one trunk at double
 width and spacing, and trunks that all left from the mouth overflowed global
 routing there. The root's budget covers the channel, the met4 run down the
-column and the drivers' pins, and a column too long for it is shortened from
-below. Second-level buffers far from the mouth are moved towards it as far as
+column and the drivers' pins. Where one root cannot carry the column, a second
+``clkbuf_16`` 10 µm below it at the pin drives the lowest drivers, so the
+column keeps its length and the tree its depth, and a column too long for both
+is shortened from below. Second-level buffers far from the mouth are moved towards it as far as
 their own load allows, and a level between the column and those buffers stands
 at points where the column driver and the buffer see about the same load. For
-``clk_core`` this gives seven column drivers over twelve third-level buffers, six stages
-from the pin to a register. A column driver that would feed a single buffer
+``clk_core`` this gives twelve column drivers over twenty third-level buffers,
+nine on the first root and three on the second, six stages from the pin to a
+register. A column driver that would feed a single buffer
 drives that buffer's sinks itself where they fit. ``clk_cfg``, with 81
 registers, has a short tree, and ``clkbuf_2`` delay cells ahead of its root, in
 a column 10 µm apart, bring its mean arrival to that of ``clk_core``. The cells

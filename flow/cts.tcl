@@ -521,7 +521,7 @@ foreach clock {clk_core clk_cfg} {
     puts "$clock: [llength $mouths] drivers below two roots, [llength $upper] on the first and\
       [llength $lower] lower in the column on the second"
     add_buffer $buffer_master clock_root_$clock $port_net $upper {*}$root_point
-    add_buffer $buffer_master clock_root_${clock}_2 $port_net $lower {*}$root_point
+    add_buffer $buffer_master clock_root_${clock}_2 $port_net $lower $pin_x [expr {$root_y - [dbu 10.0]}]
   } else {
     puts "$clock: [llength $mouths] drivers below the root"
     add_buffer $buffer_master clock_root_$clock $port_net $mouths {*}$root_point

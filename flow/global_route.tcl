@@ -65,8 +65,18 @@ check_placement
 assign_trunk_rule
 global_route -end_incremental -congestion_report_file $out/congestion_repair.rpt
 
-# Antennas, macro pins included
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+# Antennas, macro pins included. Routing a trunk again with its non-default
+# rule can stop the router's maze step (GRT-0183, heap underflow), and the
+# trunk stage routes the trunks and repairs their antennas itself, so they go
+# through this repair without the rule.
+proc repair_antennas_without_trunk_rule {} {
+  foreach net [trunk_nets] {
+    $net setNonDefaultRule NULL
+  }
+  repair_antennas $::diode_cell -iterations 5 -ratio_margin 30
+  assign_trunk_rule
+}
+repair_antennas_without_trunk_rule
 
 # The incremental router takes every net with a moved or resized cell again,
 # and antenna repair adds diodes and jumpers, so some nets come back longer
@@ -81,7 +91,7 @@ detailed_placement -max_displacement $legalise_displacement
 check_placement
 assign_trunk_rule
 global_route -end_incremental -congestion_report_file $out/congestion_final.rpt
-repair_antennas $diode_cell -iterations 5 -ratio_margin 30
+repair_antennas_without_trunk_rule
 check_antennas -report_file $out/antenna.rpt
 global_connect
 check_supplies

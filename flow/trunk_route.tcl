@@ -83,6 +83,16 @@ proc net_pins {net} {
   return $boxes
 }
 
+# The box around a net's pins, grown by a margin, as {xMin yMin xMax yMax}
+proc pins_box {net margin} {
+  set boxes [net_pins $net]
+  set left [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set bottom [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set right [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set top [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  return [list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]]
+}
+
 # Strap shapes of a layer as {xMin yMin xMax yMax}
 proc straps {layer_name} {
   set shapes {}
@@ -435,7 +445,7 @@ switch $step {
     # and the global route's guides, which the trunk rounds take off the
     # other nets
     lassign $step_args database
-    file delete -force $out/together.txt
+    file delete -force $out/together.txt $out/marker_history.txt $out/stray_kept.txt
     open_step $build/route/global.odb
     write_guides $out/global.guide
     pin_access
@@ -536,13 +546,62 @@ switch $step {
       puts $file [join [dict keys $together] \n]
       close $file
       puts "trunks: [join [dict keys $together]] routed again together"
+
+      # A net sent back for a short step on met1 to met3 can meet the same
+      # marker in every later session, routed alone among the held trunks (one
+      # second-level trunk shorted to a met4 strap 19 times), although its
+      # first route, among all the trunks, had none. After three markers it is
+      # routed again with every trunk that crosses its pins' box, as in its
+      # first route, and keeps its lower-layer steps, which the trunk check
+      # then reports.
+      set file [open $out/marker_history.txt a]
+      puts $file [join [dict keys $together] \n]
+      close $file
+      set file [open $out/marker_history.txt]
+      set history [split [string trim [read $file]] \n]
+      close $file
+      set neighbours [dict create]
+      dict for {name net} $together {
+        if {[llength [lsearch -all -exact $history $name]] != 3} {
+          continue
+        }
+        set file [open $out/stray_kept.txt a]
+        puts $file $name
+        close $file
+        set area [pins_box $net [dbu 20.0]]
+        foreach other $trunks {
+          if {[$other getWire] eq "NULL" || [dict exists $together [$other getName]]} {
+            continue
+          }
+          lassign [pins_box $other 0] left bottom right top
+          if {$left <= [lindex $area 2] && $right >= [lindex $area 0]
+              && $bottom <= [lindex $area 3] && $top >= [lindex $area 1]} {
+            dict set neighbours [$other getName] $other
+          }
+        }
+        puts "trunks: $name keeps its steps on met1 to met3 and is routed again with [dict size $neighbours] trunks across its pins"
+      }
+      dict for {name net} $neighbours {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[dict size $neighbours]} {
+        set file [open $out/together.txt a]
+        puts $file [join [dict keys $neighbours] \n]
+        close $file
+      }
     }
 
     # Nets that ran through another net's hole lose their wires and go to a
     # later session, where that hole is closed
     set stray_nets 0
+    set kept {}
+    if {[file exists $out/stray_kept.txt]} {
+      set file [open $out/stray_kept.txt]
+      set kept [split [string trim [read $file]] \n]
+      close $file
+    }
     foreach net $group {
-      if {[$net getWire] eq "NULL"} {
+      if {[$net getWire] eq "NULL" || [$net getName] in $kept} {
         continue
       }
       set stray [stray_wires $net]

@@ -495,6 +495,14 @@ foreach clock {clk_core clk_cfg} {
       set group [lindex $groups $position]
       set driver [list $pin_x [lindex $heights $position]]
       set driven [lmap point $group {lindex $point 3}]
+
+      # A group that the column driver cannot reach within its load, such as
+      # one far trunk buffer across the corridor, gets a buffer on the way
+      if {!$pulled && [load_of $group $trunk_wire $driver] > $trunk_load} {
+        set driven [list [add_buffer $buffer_master clock_trunk_[expr {$level + 1}]_${clock}_[incr pulled_count] \
+          $port_net $driven {*}[pulled_point $group $driver]]]
+        puts "$clock: column driver at y [format %.0f [um [lindex $driver 1]]] um reaches its group through a buffer"
+      }
       if {$pulled} {
         set driven {}
         foreach point $group {

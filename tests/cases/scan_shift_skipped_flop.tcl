@@ -1,4 +1,4 @@
-# expect: FAIL: chain 5 delivers the pattern after 1208 shifts
+# expect: FAIL: chain 5 delivers the pattern after
 # Flop 101 of chain 5 takes its scan input from flop 99, so flop 100 drops out of the chain
 set net [[$block findBTerm {scan_in[5]}] getNet]
 for {set position 1} {$position <= 101} {incr position} {

@@ -315,7 +315,8 @@ Release 1.3 drew 94.5 mW on the workload, and the converter's data registers,
 the stream queues and the SRAM request registers loaded on every cycle although
 they hold a point in only part of them. Release 1.4 puts those groups behind
 clock gates. A review of that plan against the requirements found these faults.
-The runs named here are those of commit c2a5a3c, the first gated RTL.
+The runs named here are those of commit c2a5a3c, the first gated RTL, and
+a304475, the same RTL with packed bank fields.
 
 .. list-table::
    :header-rows: 1
@@ -338,7 +339,7 @@ The runs named here are those of commit c2a5a3c, the first gated RTL.
        head stay on the free clock with their reset.
      - the held bench's twelve runs (back-pressure and empty frames
        included) on the RTL and both netlists
-     - closed on the RTL: twelve of twelve runs pass
+     - closed on the RTL: twelve of twelve runs pass; netlists not yet run
    * - R18
      - The queue loads depend on ``s_axis_tvalid`` and ``m_axis_tready`` in the
        same cycle, so their enables cannot come from a register. A wrapper
@@ -352,8 +353,8 @@ The runs named here are those of commit c2a5a3c, the first gated RTL.
      - the held bench on the RTL and both netlists, and the setup of every
        gate enable at the slow corner, listed in the record
        "Release 1.4: clock gating for power"
-     - closed on the RTL: twelve of twelve runs pass; enable timing in
-       the record
+     - open: twelve of twelve runs pass on the RTL; the netlists and the
+       enable timing wait for a finished gated layout
    * - R19
      - A mutant that holds a converter or wrapper enable high changes no
        output. The held bench sits at the bar (26 of 30) and is not changed,
@@ -363,9 +364,11 @@ The runs named here are those of commit c2a5a3c, the first gated RTL.
      - The mutant check runs on the first gated RTL. A gate-enable survivor is
        listed with its number and the test that would catch it, which waits
        until the bench can change. The design and the draw are not changed.
-     - ``signoff run --only mutants`` on commit c2a5a3c and the release run
-     - open: survivors 23 (``bank_load[6]`` stuck at 1) and 105
-       (``product_valid_q`` stuck at 1) are gate enables; listed
+     - ``signoff run --only mutants`` on commits c2a5a3c and a304475
+     - open: on a304475 the held bench catches 26 of 30 and 17 of 20;
+       survivor 105 (``product_valid_q`` stuck at 1) is a gate enable and
+       is listed; on c2a5a3c survivor 23 (``bank_load[6]`` stuck at 1) was
+       the other
    * - R20
      - The 90.0 mW target sat inside the plan's 4 to 6 mW estimate with
        0.3 mW of margin at its low end, and the leaf buffers below each new
@@ -376,7 +379,8 @@ The runs named here are those of commit c2a5a3c, the first gated RTL.
        the next groups are named before synthesis.
      - ``make gating-estimate`` beside the measured power table
        (``make power-table``)
-     - see the record
+     - derived 7.6 mW, 86.9 mW projected (3.1 mW margin), so no next
+       group was added; not yet measured
 
 Later changes
 -------------

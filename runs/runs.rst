@@ -360,3 +360,43 @@ clean checkout.
      - SIGNOFF PASS (31 passed); mutants 26 of 30 and 18 of 20 by the held bench
      - 570,452 µm² of cells, 94.5 mW
      - release 1.3: half-rate converter signed off
+   * - release 1.4, mutants of the held bench on the first gated RTL
+     - c2a5a3c
+     - RTL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 24 of 30, 17 of 20; prover stopped on multi-clock memories
+     - release 1.4: clock gating for power
+   * - release 1.4, mutants of the held bench with packed bank fields
+     - a304475
+     - RTL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 26 of 30, 17 of 20; one equivalent, one set aside; 105 a gate enable
+     - release 1.4: clock gating for power
+   * - release 1.4, gated tree with two roots, trunk stage
+     - fe611cb
+     - trunk stage
+     - +0.012 (global route)
+     - 0
+     - +0.276 (global route)
+     - 0 (global route)
+     - not run
+     - insertion 3.648 ns, skew 0.929 ns, slew 0.550 ns on the raised estimate; trunk check fails on one kept step
+     - release 1.4: clock gating for power
+   * - release 1.4, column driver with a buffer on the way, trunk stage
+     - d48f0ad
+     - trunk stage
+     - not read
+     - not read
+     - not read
+     - 0 (global route)
+     - not run
+     - insertion 3.640 ns, skew 0.981 ns, slew 0.359 ns on the raised estimate; trunk check fails on two kept steps
+     - release 1.4: clock gating for power

@@ -16,7 +16,18 @@ coloured by unit and fill in grey (wires are not drawn): SRAM pairs in two rows,
 and along the corridor between them the register array (blue), the lanes
 (green) and the converter (orange).
 
-**Status: release 1.3 (commit 9a42f97) is signed off.** It keeps release 1.2's
+**Status: release 1.4 (clock gating for power) is in progress and not signed
+off. Release 1.3 (commit 9a42f97) is the signed-off release and stays buildable
+there.** Release 1.4 puts the converter banks, the stream queue entries and the
+SRAM request registers behind clock gates (commits c2a5a3c to d48f0ad). Its RTL
+passes the held bench, the four-state reset check, the internal checks and the
+mutant bars of the held bench (26 of 30, 17 of 20), and the saving derived from
+release 1.3's power table is 7.6 mW (86.9 mW projected against the release's
+goal of 90.0 mW). Its clock tree does not yet meet the insertion delay, and no
+gated layout has been finished, so its power is not measured (record "Release
+1.4: clock gating for power", and `signoff/pending`).
+
+Release 1.3:  It keeps release 1.2's
 half-rate converter and RTL, sizes the clock trunks from their routed length
 and capacitance, and adds twin-return frames to the held bench. `make signoff
 SIGNOFF_ARGS=--record` ran in a clean clone of 9a42f97 from an empty build
@@ -34,6 +45,14 @@ is fixed in the flow settings and stands as a limit: die 2594.4 x 1863.2 um
 block of release 1.3 (cells, taps and macros over the core, fill left out).
 
 ## Release
+
+The commits from c2a5a3c on are release 1.4 work: gated RTL, new own scripts
+(`make gating-estimate`, `make trunk-calibration`, `make gate-enable-slack`,
+the gate table of `make bank-occupancy`, `make power-table` beside release
+1.3's summary in `runs/power_release_1_3.tsv`), the tree and trunk stages with
+release 1.3's routed trunk figures fed back (0.000274 pF/um, routed factor
+1.53, root 0.000160 pF/um), a second root at the pin, and the power goal in
+`signoff/orf.toml`. `views/` holds release 1.3's views.
 
 Release 1.3 is commit 9a42f97: release 1.2's RTL, the held bench with
 twin-return frames in four runs, the clock tree sized by spanning-tree length
@@ -115,7 +134,7 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   between global and detailed routing, settles their antennas with diodes at
   the sinks, and then runs the trunk check and the clock checks with the
   trunks extracted and every other net estimated, once as extracted and once
-  with the trunk capacitance raised by 1.45 to what the full route adds
+  with the trunk capacitance raised by 1.53 to what the full route adds
   (`build/orf/trunks/routed_estimate/`), which is what the tree is judged on. The full route and the
   repair stage hold the trunks as special wiring (`flow/trunk_hold.tcl`).
   `make views` writes the hand-off views (abstract LEF, a timing model per
@@ -184,11 +203,20 @@ release 1.3 byte-equal to the development build's, GDS and SPEF but for their
 date stamps); the power table by unit and group; CI with coverage.
 
 Open:
-- Power did not fall with release 1.2's cells, and release 1.3's tree added
-  about 0.8 mW in the clock network (94.5 mW against 93.7 mW). The converter's input, gain-product and result banks hold no point in
-  63% of workload cycles and its shared rotation banks in 26% (`make
-  bank-occupancy`), and none has an enable, so gating those three banks is
-  the next step.
+- Release 1.4's power goal (90.0 mW) is unjudged. The gated RTL is done and
+  verified on the RTL, but no gated layout was finished in the development
+  build of fe611cb, so the workload power, the gate-enable timing (design
+  review R18) and the netlist benches were not measured.
+- The gated clock tree misses insertion delay and skew on the trunk stage's
+  raised estimate: 3.640 ns and 0.981 ns at d48f0ad against 3.5 ns and 0.9 ns.
+  The 102 new gate inputs and the fed-back trunk figure need twelve column
+  drivers; a second root keeps three trunk levels, but the latest registers
+  (the input stream's head entry behind its gate) still arrive late.
+- The trunk stage keeps met3 steps beyond pin access on a trunk that met the
+  same marker in three sessions routed alone, so the trunk check fails on it,
+  and on fe611cb that trunk has a met5 spacing marker to a VGND strap.
+- Mutant 105 of the draw (``product_valid_q`` stuck at 1) is a gate-enable
+  survivor (design review R19), listed until the bench can change.
 - The converter stays above the plan's 12,000 cells, because timing kept
   Kogge-Stone in the pair banks.
 - Seven lanes (not built) give 7.164 cycles a point against 7 (design review
@@ -204,7 +232,7 @@ Open:
   record "Mutant survivors of the default draw". The held bench catches the
   twin-return survivor of release 1.2 on a few points a run, so a change of
   the random traffic ahead of the twin frames can move that catch.
-- The trunk stage's raised estimate takes one factor (1.45) for every trunk,
-  the 90th percentile of release 1.2's build, and the tree's trunk figure
-  comes from the same build. A placement whose trunks pick up more coupling
-  than that can exceed the estimate.
+- The trunk stage's raised estimate takes one factor (1.53) for every trunk,
+  the 90th percentile of release 1.3's build, and the tree's trunk figure
+  comes from the same build (`make trunk-calibration`). A placement whose
+  trunks pick up more coupling than that can exceed the estimate.

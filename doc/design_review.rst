@@ -380,7 +380,8 @@ a304475, the same RTL with packed bank fields.
      - ``make gating-estimate`` beside the measured power table
        (``make power-table``)
      - derived 7.6 mW, 86.9 mW projected (3.1 mW margin), so no next
-       group was added; not yet measured
+       group was added; measured 89.17 mW on a development build of
+       fe611cb, not yet on a release build
 
 Later changes
 -------------

@@ -291,22 +291,60 @@ Development build
 
 ``make signoff`` was started at commit fe611cb (attempt 6) in the development
 build folder at 8 threads, with the trunk stage's database written again by
-hand from its last routing session after the trunk check had failed (so that
-the later stages could run for their figures). Its repair stage reported a
-met5 spacing marker between the held trunk ``clock_trunk_2_clk_core_25_output``
-and a VGND strap, left to sign-off's DRC. The build had not reached the final
-stage when this record was written, so no power, timing or sign-off figure of a
-gated layout is given here.
+hand from its last routing session after the trunk check had failed, so that
+the later stages could run for their figures. Its repair stage reported a met5
+spacing marker between the held trunk ``clock_trunk_2_clk_core_25_output`` and
+a VGND strap, left to sign-off's DRC. Once the final stage had written the
+database, the sign-off command's power check was run on it alone
+(``signoff run signoff/orf.toml --only power -j 6`` with its own output
+folder):
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 357 s
+   figures: power_mw=89.169
+
+``scripts/power_table.py`` on that run's per-instance table, beside release
+1.3's summary (``runs/power_release_1_3.tsv``), in mW:
+
+.. code-block:: text
+
+   unit                   before  this build  difference
+   converter              11.985  9.747       -2.238
+   register array         4.757   4.471       -0.286
+   input stream           0.757   0.167       -0.590
+   output stream          1.634   0.943       -0.691
+   SRAM wrappers          2.148   1.392       -0.756
+   clock tree             14.040  13.758      -0.282
+   repair buffers         2.352   1.771       -0.581
+   (lanes, loader, writer, radius and the rest within 0.03 each)
+
+   group                  before  this build  difference
+   clock network          14.522  15.036      +0.514
+   sequential             17.841  14.022      -3.819
+   combinational          18.997  16.954      -2.043
+   macros                 13.156  13.156      0.000
+
+   cells and macros           64.516  59.169      -5.347
+   with the limits' macro_mw  94.516  89.169      -5.347
+
+The workload power on this layout is 89.17 mW, 0.83 mW under the goal and
+5.35 mW below release 1.3, against 7.6 mW derived. The clock network grew by
+0.5 mW (the gates and their copies, and a tree with twelve column drivers)
+where the derivation assumed 0.8 mW for the gates alone, and the data side came
+in below its estimate. The layout is a development build of a tree that misses
+insertion delay and carries a DRC marker, so the figure is not a release
+figure, and the rest of that build's sign-off run had not finished when this
+record was written.
 
 What was not run
 ----------------
 
-* No routed layout of the gated design was finished, so the workload power on
-  the final netlist, the setup of the gate enables at the slow corner
-  (``make gate-enable-slack``, design review R18), the power table beside
-  release 1.3 (``make power-table``) and the gate open shares on the final
-  netlist were not measured. The 90.0 mW target is unjudged, and only the
-  derivation above (86.9 mW projected) stands.
+* The setup of the gate enables at the slow corner (``make
+  gate-enable-slack``, design review R18), the netlist benches and the rest
+  of the development build's sign-off run were not read before this record
+  was written. The power goal was judged only on the development build's
+  layout above.
 * No release build and no ``--release`` run. Release 1.4 is not signed off,
   and the views in ``views/`` are still release 1.3's.
 * The held bench alone was run for mutants on c2a5a3c and a304475, and the
@@ -325,5 +363,5 @@ tree levels, clk_core                  3, 7 column drivers          3, 12 column
 insertion, trunk stage raised          3.264 ns (factor 1.45)       3.640 ns (factor 1.53)
 skew, trunk stage raised               0.732 ns                     0.981 ns
 clock slew, trunk stage raised         0.330 ns                     0.359 ns
-workload power                         94.5 mW                      not measured; 86.9 mW derived
+workload power                         94.5 mW                      89.17 mW (development build)
 =====================================  ==========================  ==================================

@@ -23,9 +23,11 @@ SRAM request registers behind clock gates (commits c2a5a3c to d48f0ad). Its RTL
 passes the held bench, the four-state reset check, the internal checks and the
 mutant bars of the held bench (26 of 30, 17 of 20), and the saving derived from
 release 1.3's power table is 7.6 mW (86.9 mW projected against the release's
-goal of 90.0 mW). Its clock tree does not yet meet the insertion delay, and no
-gated layout has been finished, so its power is not measured (record "Release
-1.4: clock gating for power", and `signoff/pending`).
+goal of 90.0 mW). On a development build of commit fe611cb the sign-off
+command's power check read 89.17 mW on the workload (release 1.3: 94.5 mW), but
+that build's clock tree misses the insertion delay on the trunk stage's
+estimate and its layout carries a DRC marker, so release 1.4 is not signed off
+(record "Release 1.4: clock gating for power", and `signoff/pending`).
 
 Release 1.3:  It keeps release 1.2's
 half-rate converter and RTL, sizes the clock trunks from their routed length
@@ -203,10 +205,9 @@ release 1.3 byte-equal to the development build's, GDS and SPEF but for their
 date stamps); the power table by unit and group; CI with coverage.
 
 Open:
-- Release 1.4's power goal (90.0 mW) is unjudged. The gated RTL is done and
-  verified on the RTL, but no gated layout was finished in the development
-  build of fe611cb, so the workload power, the gate-enable timing (design
-  review R18) and the netlist benches were not measured.
+- Release 1.4's power goal (90.0 mW) is met only on a development build of
+  fe611cb (89.17 mW), not on a release build. The gate-enable timing (design
+  review R18) and the netlist benches of the gated design were not read.
 - The gated clock tree misses insertion delay and skew on the trunk stage's
   raised estimate: 3.640 ns and 0.981 ns at d48f0ad against 3.5 ns and 0.9 ns.
   The 102 new gate inputs and the fed-back trunk figure need twelve column

@@ -126,7 +126,9 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   beside synthesis, floorplan and global placement, then `signoff run --early`
   on the placed database, the floorplan check, the aging-derate check, the
   four-state reset check, the internal checks, scan shift, and the negative
-  test of every own check. `.ci/run` passed in a clean clone of commit 0b4a9b4
+  test of every own check. `.ci/run` passed in a clean clone of commit d48f0ad
+  with an empty HOME in 1,499 s (25 min, beside a development build's repair
+  and sign-off stages), and in a clean clone of commit 0b4a9b4
   with an empty HOME in 886 s (14 min 46 s), in 722 s at aefaeb5 beside a
   release build, and in 642 s at 55ae023 on an idle machine.
 - `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`,

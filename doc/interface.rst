@@ -131,9 +131,10 @@ first beat of a frame and ``tuser[1]`` the last beat of a frame, which also
 carries ``tlast``.
 
 ``s_axis_tready`` is low during a core reset and for three edges after it. It
-also falls while the six column slots are all in use, and when writes have
-waited for reads on their SRAM pairs long enough to fill the input buffer. It never waits for the output stream
-directly, only through the slots. Malformed input never stops the stream. The
+also falls when a beat that opens a column waits for the next column slot,
+which is still in use, and the input buffer fills behind it. It falls too when
+writes have waited for reads on their SRAM pairs long enough to fill the input
+buffer. It never waits for the output stream directly, only through the slots. Malformed input never stops the stream. The
 rules, in priority order, and the status bit that each sets:
 
 .. list-table::
@@ -294,7 +295,9 @@ the same edge and stays high until ``bready``. It raises ``arready`` for one
 cycle once ``arvalid`` is high and no read data is waiting. The read data is the
 register's value just before that edge (the read edge), and ``rvalid`` rises at
 the same edge and stays high until ``rready``. The ready outputs come from flops,
-so each handshake takes at least one cycle after its valid rises.
+so each handshake takes at least one cycle after its valid rises. A response
+taken at an edge still counts as waiting at that edge, so operations of one kind
+take at least three ``clk_cfg`` cycles each.
 
 Collisions
 ^^^^^^^^^^
@@ -314,7 +317,9 @@ Collisions
        reads ``FRAME_COUNT`` before and after and repeats if it moved
    * - a ``STATUS`` write of 1 to a bit, and an event that sets it
      - the bit is cleared at the first ``clk_core`` edge after the write edge. An
-       event at that edge or the next leaves it set, so no event is lost
+       event at that edge or the next leaves it set, so no event is lost. An
+       error in a beat accepted at the write edge or later always leaves its bit
+       set, and one in an earlier beat may be cleared
    * - a write and a read on one SRAM pair
      - invisible at the ports: the read goes first and the write waits a cycle.
        A read never meets a write of the same word
@@ -346,11 +351,14 @@ Counting the first rising edge of a domain's clock at which its reset pin is
 seen high as edge 1, the domain leaves reset at edge 3. So ``s_axis_tready``
 rises at ``clk_core`` edge 3 and the earliest input transfer completes at
 edge 4. The AXI4-Lite slave can first raise a ready at ``clk_cfg`` edge 3, so its
-earliest handshake completes at edge 4. While ``rst_core_n`` alone is low, the
-slave keeps working and reads of ``STATUS``, ``FRAME_COUNT``, ``DROPPED`` and
-``EMPTY`` return 0. While ``rst_cfg_n`` alone is low, the stream keeps working
-with the configuration that each frame sampled, and a start of frame in that
-time samples the default values.
+earliest handshake completes at edge 4. Likewise, counting the first rising
+edge at which the pin is seen low as edge 1, the domain enters reset at edge 3.
+Up to that edge it works as before, and the reset clears what it has taken in
+by then. While the core domain alone is in reset, the slave keeps working and
+reads of ``STATUS``, ``FRAME_COUNT``, ``DROPPED`` and ``EMPTY`` return 0. While
+the configuration domain alone is in reset, the stream keeps working with the
+configuration that each frame sampled, and a start of frame in that time samples
+the default values.
 
 Scan
 ----

@@ -789,7 +789,7 @@ again. The full route and the repair stage hold the trunks as special wiring,
 with met4 and met5 kept clear to one spacing around them, so other nets keep
 the trunk rule's double spacing. The tree is judged at the trunk stage, where
 only the trunks are routed, so the clock checks run there on the trunks as
-extracted and again with their capacitance raised by 1.45, which is what the
+extracted and again with their capacitance raised by 1.53, which is what the
 signals routed later added at the 90th percentile on the previous release. The
 final stage bridges any gap narrower than the layer's spacing between two
 in-line pieces of one trunk with a piece of the trunk's own wire, since the

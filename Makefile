@@ -62,7 +62,9 @@ unit-cells: $(BUILD)/synth/orf.v
 
 # The stages read a copy of the SRAM view without the 40 ps limit on its
 # address and mask pins, which stops repair before the address inverters
-# stand at the pins. Sign-off reads the kit's view and holds the pins to it.
+# stand at the pins. Sign-off reads the kit's view, where the address pins
+# are a listed exception held to the constraints' 0.75 ns, and
+# scripts/sram_pin_slew.tcl in make signoff bounds them at each corner.
 $(BUILD)/views/sram.lib: $(MACRO_LIB)
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0.04 *;/d' $< > $@

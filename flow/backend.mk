@@ -22,7 +22,7 @@ $(BUILD)/views/sram.lef: $(MACRO_LEF)
 
 # Routing
 $(BUILD)/route/global.sha256: $(BUILD)/cts/cts.odb $(BUILD)/views/sram.lef FORCE
-	$(call stamp,$< $(BUILD)/views/sram.lef flow/global_route.tcl $(BACKEND) $(FUNC_SDC),$(THREADS))
+	$(call stamp,$< $(BUILD)/views/sram.lef flow/global_route.tcl flow/signal_layers.tcl $(BACKEND) $(FUNC_SDC),$(THREADS))
 
 $(BUILD)/route/global.odb: $(BUILD)/route/global.sha256
 	$(call run,$(OPENROAD) flow/global_route.tcl < /dev/null,global_route)
@@ -31,7 +31,10 @@ $(BUILD)/route/global.odb: $(BUILD)/route/global.sha256
 # trunk check on them, and the tree's slew and insertion with the trunks
 # extracted and every other net estimated from placement. The checks run
 # again with the trunk capacitance raised to what the full route is expected
-# to give (routed_estimate/), which is what the tree is judged on.
+# to give (routed_estimate/), which is what the tree is judged on. A failed
+# check is printed and the stage goes on, so that the layout it judges is
+# finished and measured: make signoff runs the trunk and clock checks again
+# on the final database and fails on them.
 TRUNK_CHECK := CHECK_DB=$(BUILD)/trunks/trunks.odb CHECK_ESTIMATES_BENEATH=1
 
 $(BUILD)/trunks/inputs.sha256: $(BUILD)/route/global.odb FORCE
@@ -40,7 +43,7 @@ $(BUILD)/trunks/inputs.sha256: $(BUILD)/route/global.odb FORCE
 $(BUILD)/trunks/trunks.odb: $(BUILD)/trunks/inputs.sha256
 	$(call run,$(OPENROAD) flow/trunk_route.tcl < /dev/null,trunk_route)
 	@CHECK_DB=$@ $(OPENROAD) scripts/check_trunks.tcl < /dev/null > $(@D)/check_trunks.rpt 2>&1 \
-	  || { tail -n 20 $(@D)/check_trunks.rpt; exit 1; }
+	  || { tail -n 20 $(@D)/check_trunks.rpt; echo "trunks: scripts/check_trunks.tcl fails on the trunk stage, see $(@D)/check_trunks.rpt"; }
 	@tail -n 7 $(@D)/check_trunks.rpt
 	@for script in clock_report clock_slew; do \
 	  for spef in . routed_estimate; do \
@@ -53,7 +56,7 @@ $(BUILD)/trunks/trunks.odb: $(BUILD)/trunks/inputs.sha256
 	done
 
 $(BUILD)/route/detailed.sha256: $(BUILD)/trunks/trunks.odb FORCE
-	$(call stamp,$< flow/detailed_route.tcl flow/trunk_hold.tcl $(BACKEND),$(THREADS))
+	$(call stamp,$< flow/detailed_route.tcl flow/trunk_hold.tcl flow/signal_layers.tcl $(BACKEND),$(THREADS))
 
 $(BUILD)/route/detailed.odb: $(BUILD)/route/detailed.sha256
 	$(call run,$(OPENROAD) flow/detailed_route.tcl < /dev/null,detailed_route)
@@ -70,7 +73,7 @@ $(BUILD)/eco/routed_slow.spef: $(BUILD)/eco/extract.sha256
 	$(call run,EXTRACT_STAGE=routed $(OPENROAD) flow/extract.tcl < /dev/null,extract)
 
 $(BUILD)/eco/inputs.sha256: $(BUILD)/eco/routed_slow.spef FORCE
-	$(call stamp,$(BUILD)/route/detailed.odb $< $(BUILD)/eco/routed_fast.spef flow/eco.tcl flow/trunk_hold.tcl $(BACKEND) $(FUNC_SDC) $(SHIFT_SDC),$(THREADS))
+	$(call stamp,$(BUILD)/route/detailed.odb $< $(BUILD)/eco/routed_fast.spef flow/eco.tcl flow/trunk_hold.tcl flow/signal_layers.tcl $(BACKEND) $(FUNC_SDC) $(SHIFT_SDC),$(THREADS))
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha256
 	$(call run,SHIFT_SDC_FILE=$(SHIFT_SDC) $(OPENROAD) flow/eco.tcl < /dev/null,eco)
@@ -92,19 +95,25 @@ eco: $(BUILD)/eco/eco.odb $(BUILD)/eco/eco.rpt
 final: $(FINAL_DB)
 gds: $(BUILD)/final/orf.gds
 
-# Insertion delay and skew, clock slew at every corner and mode, trunk layers
+# Insertion delay and skew, clock slew at every corner and mode, trunk layers,
+# signal layers, and the transition at the SRAM address pins at each corner
 CLOCK_CHECK := CHECK_DB=$(FINAL_DB) CHECK_SPEF_DIR=$(BUILD)/final
 
 clock-checks: $(FINAL_DB)
 	$(CLOCK_CHECK) $(OPENROAD) scripts/clock_report.tcl < /dev/null
 	$(CLOCK_CHECK) $(OPENROAD) scripts/clock_slew.tcl < /dev/null
 	$(CLOCK_CHECK) $(OPENROAD) scripts/check_trunks.tcl < /dev/null
+	CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_signal_layers.tcl < /dev/null
+	$(CLOCK_CHECK) $(OPENROAD) scripts/sram_pin_slew.tcl < /dev/null
 
-# Each case must make its check fail with the message named in the case
+# Each case of the checks on the final database (clock tree, trunks, signal
+# layers, SRAM address pins) must make its check fail with the message named
+# in the case
 clock-negative-tests: $(FINAL_DB)
 	@mkdir -p $(BUILD)/negative
 	@failed=0; \
-	for case in tests/cases/clock_report_*.tcl tests/cases/clock_slew_*.tcl tests/cases/trunks_*.tcl; do \
+	for case in tests/cases/clock_report_*.tcl tests/cases/clock_slew_*.tcl tests/cases/trunks_*.tcl \
+	    tests/cases/signal_layers_*.tcl tests/cases/sram_pin_slew_*.tcl; do \
 	  script=$$(sed -n 's/^# script: //p' $$case); \
 	  expected=$$(sed -n 's/^# expect: //p' $$case); \
 	  log=$(BUILD)/negative/$$(basename $$case).log; \
@@ -135,6 +144,8 @@ signoff: $(FINAL_DB) $(BUILD)/final/orf.gds $(BUILD)/synth/orf.v $(BUILD)/place/
 	check clock-report env $(CLOCK_CHECK) $(OPENROAD) scripts/clock_report.tcl; \
 	check clock-slew env $(CLOCK_CHECK) $(OPENROAD) scripts/clock_slew.tcl; \
 	check trunks env $(CLOCK_CHECK) $(OPENROAD) scripts/check_trunks.tcl; \
+	check signal-layers env CHECK_DB=$(FINAL_DB) $(OPENROAD) scripts/check_signal_layers.tcl; \
+	check sram-pins env $(CLOCK_CHECK) $(OPENROAD) scripts/sram_pin_slew.tcl; \
 	check negative-tests $(MAKE) --no-print-directory negative-tests CHECK_DB=$(BUILD)/place/global.odb; \
 	check clock-negative-tests $(MAKE) --no-print-directory clock-negative-tests; \
 	check views $(MAKE) --no-print-directory check-views; \

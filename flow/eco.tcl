@@ -20,6 +20,7 @@
 #             still miss, legalised and globally routed
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/trunk_hold.tcl
+source [file dirname [info script]]/signal_layers.tcl
 set out $build/eco
 file mkdir $out
 set eco_script [info script]
@@ -218,7 +219,7 @@ proc unroute_touched {before round} {
       incr destroyed
     }
   }
-  set_routing_layers -signal met1-met5 -clock met4-met5
+  set_signal_layers
   set conflicts [clear_conflicts $out/conflicts_$round.rpt]
   puts "eco: round $round, routing of $destroyed changed nets and $conflicts nets in conflict removed in [elapsed $start]"
   route_globally $round
@@ -232,9 +233,10 @@ proc marker_count {report} {
 # others as blockages and ignores layer adjustments then, and it stops early
 # rather than clear every overflow, which took 13 to 20 minutes here. It may
 # lift the trunk rule from a congested net (GRT-0273), so every rule is put
-# back.
+# back. A net guided above the signal layers is routed globally once more,
+# and the stage stops if one still is.
 proc route_globally {round} {
-  global out signal_layers
+  global out
   set block [ord::get_db_block]
   set start [clock seconds]
   set rules {}
@@ -243,11 +245,24 @@ proc route_globally {round} {
       lappend rules $net [$net getNonDefaultRule]
     }
   }
-  set_routing_layers -signal [join $signal_layers -] -clock met4-met5
-  global_route -congestion_iterations 5 -allow_congestion \
-    -congestion_report_file $out/congestion_$round.rpt -verbose
-  foreach {net rule} $rules {
-    $net setNonDefaultRule $rule
+  set_signal_layers
+  for {set attempt 1} {1} {incr attempt} {
+    global_route -congestion_iterations 5 -allow_congestion \
+      -congestion_report_file $out/congestion_$round.rpt -verbose
+    foreach {net rule} $rules {
+      $net setNonDefaultRule $rule
+    }
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        $net clearGuides
+      }
+    }
+    if {[clear_stray_guides "eco: round $round"] == 0} {
+      break
+    }
+    if {$attempt == 2} {
+      error "eco: round $round, nets other than trunks still guided above met4 after a second global route"
+    }
   }
   set unrouted 0
   foreach net [$block getNets] {
@@ -271,7 +286,7 @@ proc route_globally {round} {
 proc route_detailed {round pass} {
   global out drt_iterations
   set start [clock seconds]
-  set_routing_layers -signal met1-met5 -clock met4-met5
+  set_signal_layers
   file delete -force $out/drc.rpt
   detailed_route -no_pin_access -output_drc $out/drc.rpt -verbose 1 -droute_end_iter $drt_iterations
   file copy -force $out/drc.rpt $out/drc_${round}_$pass.rpt
@@ -417,7 +432,7 @@ switch $step {
   baseline {
     # The router's own check of the routed database before any change
     read_db $build/route/detailed.odb
-    set_routing_layers -signal met1-met5 -clock met4-met5
+    set_signal_layers
     drt::check_drc -output_file $out/baseline.rpt
     puts "eco: [llength [read_markers $out/baseline.rpt]] markers of the router's check on the routed database"
     write_result 0
@@ -432,7 +447,7 @@ switch $step {
     set start [clock seconds]
 
     # Antennas on the routed wires
-    set_routing_layers -signal [join $signal_layers -] -clock met4-met5
+    set_signal_layers
     repair_antennas $diode_cell -iterations 1 -ratio_margin 30
 
     # Nets that repair makes have no parasitics in the SPEF. Without
@@ -474,7 +489,7 @@ switch $step {
     lassign $step_args database routed round pass
     read_db $database
     read_baseline
-    set_routing_layers -signal met1-met5 -clock met4-met5
+    set_signal_layers
     pin_access
     set held [hold_special [trunk_nets]]
     set keepouts [spacing_keepouts $held]
@@ -538,7 +553,7 @@ switch $step {
     set antenna_nets [check_antennas -report_file $out/antenna_$round.rpt]
     puts "eco: round $round, $antenna_nets nets over the antenna ratio"
     if {$antenna_nets > 0 && $round <= 4} {
-      set_routing_layers -signal [join $signal_layers -] -clock met4-met5
+      set_signal_layers
       repair_antennas $diode_cell -iterations 1 -ratio_margin 30
     }
     estimate_parasitics -placement

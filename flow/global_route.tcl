@@ -1,5 +1,6 @@
 # Global routing: signals on met1 to met4, clock trunks on met4 and met5
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/signal_layers.tcl
 set out $build/route
 file mkdir $out
 read_corners $build/cts/cts.odb
@@ -92,6 +93,23 @@ check_placement
 assign_trunk_rule
 global_route -end_incremental -congestion_report_file $out/congestion_final.rpt
 repair_antennas_without_trunk_rule
+
+# Signals on met1 to met4. With the clock range above, the router takes met5
+# as every net's top layer (GRT-0021), and on the gated design it guided 158
+# signal nets and 244 leaf clock nets onto met5. Every net is therefore
+# routed globally again on the signal layers alone, and the trunks take back
+# their guides of the routes above, on met4 and met5, along which the trunk
+# stage routes them before any other net.
+set trunk_guides [save_guides [trunk_nets]]
+set strays [llength [stray_guide_nets]]
+set_signal_layers
+global_route -congestion_iterations 50 -congestion_report_file $out/congestion_signals.rpt -verbose
+restore_guides $trunk_guides
+assign_trunk_rule
+puts "global route: $strays nets other than trunks were guided above met4, routed globally again on met1 to met4"
+if {[llength [stray_guide_nets]] > 0} {
+  error "global route: [llength [stray_guide_nets]] nets other than trunks still guided above met4"
+}
 check_antennas -report_file $out/antenna.rpt
 global_connect
 check_supplies

@@ -332,6 +332,48 @@ proc electrical_misses {report} {
   return [regexp -all {\(VIOLATED\)} [read_file $report]]
 }
 
+# A driver whose transition repair_design leaves over its limit gets a buffer
+# beside it that takes the whole net. On the first layout with signals held to
+# met1 to met4, repair_design reported a nand4_4 that drives 215 um of wire to
+# one buf_2 (0.88 ns against 0.75 ns at the slow corner) as repaired in three
+# rounds and changed nothing.
+proc buffer_slow_drivers {round report} {
+  electrical_misses $report
+  set block [ord::get_db_block]
+  set count 0
+  set section ""
+  foreach line [split [read_file $report] \n] {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} {
+      continue
+    }
+    if {$section ne "slew" || ![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name for the transition miss at $inst_name/$pin_name"
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    lassign [$inst getLocation] x y
+    set units [$block getDbUnitsPerMicron]
+    incr count
+    set name slew_buffer_${round}_$count
+    insert_buffer -buffer_cell $::slew_buffer_cell -net [$net getName] \
+      -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+      -buffer_name $name -net_name slew_net_${round}_$count
+    puts "eco: round $round, buffer $name beside $inst_name/$pin_name, which repair left over its transition limit"
+  }
+  return $count
+}
+set slew_buffer_cell sky130_fd_sc_hd__buf_4
+
 # Markers of the router's check of the routed database, for new_markers. A
 # marker between a clock trunk and another net is not counted with them: the
 # full route holds the trunks, and on the first layout with held trunks it
@@ -564,6 +606,7 @@ switch $step {
     puts "eco: round $round, $electrical transition and load pins over their limits"
     if {$electrical > 0 && $round <= 4} {
       repair_design -slew_margin 10 -cap_margin 10 -max_utilization $utilization_max_pct
+      buffer_slow_drivers $round $out/electrical_${round}_after.rpt
     }
     if {$antenna_nets + $electrical > 0 && $round <= 4} {
       place_touched $before

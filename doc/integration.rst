@@ -105,8 +105,10 @@ strap ends. The table is printed by ``make pin-table``.
      - 982.1
 
 Signals inside the block use met1 to met4, met5 carries the power straps, and the
-clock trunks run on met4 and met5 at double width. The abstract obstructs met1
-to met5 over the whole block, so the chip routes no wire across it.
+clock trunks run on met4 and met5 at double width. ``scripts/check_signal_layers.tcl``
+in ``make signoff`` fails on any wire or via on met5 of a net other than a clock
+trunk or a supply in the final database. The abstract obstructs met1 to met5
+over the whole block, so the chip routes no wire across it.
 
 Clocks
 ------
@@ -343,14 +345,16 @@ from 10% to 90%, which is 30 ps in the cells' 20% to 80% terms. A
 ``sky130_fd_sc_hd__clkinv_16`` into the pin's 6.9 fF gives 27 ps from an ideal
 edge and 29 to 32 ps from any register-fed stage tried, which is 39 to 43 ps in
 the macro's terms with 3 fF of wire. Each address pin therefore has its own
-``clkinv_16`` beside it, fed by a ``buf_16``. On the routed and extracted
-block of release 1.3, 3 of the 54 address pins read over 40 ps at the slow
-corner, at most 40.41 ps, and every pin reads at most 27.5 ps at the typical
-corner and 22.0 ps at the fast one (``scripts/sram_pin_slew.tcl``, OpenSTA on
-the final database with the flow's extraction of each corner and the
-functional constraints). The
-pins are held to the constraints' 0.75 ns limit instead. The exception is inside
-the block and needs nothing from the chip.
+``clkinv_16`` beside it, fed by a ``buf_16``. Sign-off holds the pins to the
+constraints' 0.75 ns limit, and ``scripts/sram_pin_slew.tcl`` in ``make
+signoff`` bounds them to what the exception's reason states: 41 ps at the slow
+corner and the macro's 40 ps at the typical and fast corners, and fails on any
+pin over its bound (OpenSTA on the final database with the flow's extraction
+of each corner and the functional constraints). On the routed layout of commit
+a59cfdc (the gated design), 3 of the 54 address pins read over 40 ps at the
+slow corner, at most 40.43 ps, and every pin reads at most 27.54 ps at the
+typical corner and 22.07 ps at the fast one. Release 1.3 (commit 9a42f97) read
+40.41 ps, 27.5 ps and 22.0 ps. The exception is inside the block and needs nothing from the chip.
 
 Views
 -----

@@ -400,3 +400,23 @@ clean checkout.
      - not run
      - insertion 3.640 ns, skew 0.981 ns, slew 0.359 ns on the raised estimate; trunk check fails on two kept steps
      - release 1.4: clock gating for power
+   * - gated design, signals on met1 to met4, global route to trunk stage
+     - 126630b
+     - trunk stage
+     - -0.007 (global route)
+     - -0.008 (global route)
+     - +0.025 (global route, ff)
+     - 0 (global route; 415 nets off met5)
+     - not run
+     - insertion 3.649 ns, skew 0.977 ns, slew 0.367 ns on the raised estimate; trunk check fails on three wires of one kept trunk
+     - signal layers and SRAM address pins on the gated layout
+   * - gated design, layout run with make signoff
+     - a59cfdc
+     - GDS and sign-off
+     - +0.814
+     - 0
+     - +0.042 (ff)
+     - 0
+     - DRC and LVS clean; 1 antenna net (404.50 against 400)
+     - 89.226 mW; signal layers and SRAM pins pass; insertion 3.421 ns, skew 0.923 ns; SIGNOFF FAIL on antenna, rebuilt, record
+     - signal layers and SRAM address pins on the gated layout

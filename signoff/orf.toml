@@ -19,12 +19,15 @@ lef = "build/orf/views/sram.lef"
 # The macro's 40 ps is measured from 10% to 90%, which is 30 ps in the cells' 20% to 80%. At the
 # slow corner a clkinv_16 into the pin's 6.9 fF gives 27 ps from an ideal edge and 29 to 32 ps from
 # any register-fed stage tried (39 to 43 ps in the macro's terms with 3 fF of wire). Each pin has its
-# own clkinv_16 beside it, fed by a buf_16. Routed and extracted (the release build of commit
-# 9a42f97, scripts/sram_pin_slew.tcl), 3 of the 54 pins read over 40 ps at the slow corner, at most
-# 40.41 ps; every pin reads at most 27.5 ps at the typical corner and 22.0 ps at the fast one.
+# own clkinv_16 beside it, fed by a buf_16. The exception holds the pins only to the constraints'
+# 0.75 ns, so scripts/sram_pin_slew.tcl in make signoff bounds them to what this reason states: 41 ps
+# at the slow corner and the macro's 40 ps at the typical and fast corners, failing on any pin over.
+# Routed and extracted (the layout run of commit a59cfdc, the gated design), 3 of the 54 pins read
+# over 40 ps at the slow corner, at most 40.43 ps; every pin reads at most 27.54 ps at the typical
+# corner and 22.07 ps at the fast one. Release 1.3 (commit 9a42f97) read 40.41, 27.5 and 22.0 ps.
 [[timing.macro_pin]]
 name = ["u_sram_*/macro/addr0*"]
-reason = "the macro's 40 ps (10% to 90%) on its address pins is missed by every cell at the slow corner; each pin is driven by its own clkinv_16 at the pin from a buf_16, and on the routed layout 3 of the 54 pins read over 40 ps at the slow corner (at most 40.41 ps), every pin at most 27.5 ps at the typical corner and 22.0 ps at the fast one; the pins are held to the constraints' 0.75 ns"
+reason = "the macro's 40 ps (10% to 90%) on its address pins is missed by every cell at the slow corner; each pin is driven by its own clkinv_16 at the pin from a buf_16, and on the routed layout of commit a59cfdc 3 of the 54 pins read over 40 ps at the slow corner (at most 40.43 ps), every pin at most 27.54 ps at the typical corner and 22.07 ps at the fast one; sign-off holds the pins to the constraints' 0.75 ns, and make signoff's own pin check bounds them to 41 ps at the slow corner and 40 ps at the typical and fast corners"
 
 # modes
 [[mode]]

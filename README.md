@@ -9,12 +9,14 @@ support count in TUSER. An AXI4-Lite slave sets k, the minimum radius and the
 minimum support, and returns per-frame dropped and empty counts. The block is
 built flat on sky130hd (sky130_fd_sc_hd and sky130_sram_macros) at 78.6432 MHz.
 
-![Routed block](doc/layout_routed.png)
+![Routed block](doc/layout_routed_1_4.png)
 
-The picture is the routed block of release 1.3 (commit 9a42f97), cells
-coloured by unit and fill in grey (wires are not drawn): SRAM pairs in two rows,
-and along the corridor between them the register array (blue), the lanes
-(green) and the converter (orange).
+The picture is the routed block of the gated design from the layout run of
+commit a59cfdc (not signed off), drawn by `scripts/layout_picture.py` from that
+run's final DEF, cells coloured by unit and fill in grey (wires are not drawn):
+SRAM pairs in two rows, and along the corridor between them the register array
+(blue), the lanes (green) and the converter (orange). `doc/layout_routed.png`
+is the same picture of release 1.3 (commit 9a42f97).
 
 **Status: release 1.4 (clock gating for power) is in progress and not signed
 off. Release 1.3 (commit 9a42f97) is the signed-off release and stays buildable
@@ -23,11 +25,29 @@ SRAM request registers behind clock gates (commits c2a5a3c to d48f0ad). Its RTL
 passes the held bench, the four-state reset check, the internal checks and the
 mutant bars of the held bench (26 of 30, 17 of 20), and the saving derived from
 release 1.3's power table is 7.6 mW (86.9 mW projected against the release's
-goal of 90.0 mW). On a development build of commit fe611cb the sign-off
-command's power check read 89.17 mW on the workload (release 1.3: 94.5 mW), but
-that build's clock tree misses the insertion delay on the trunk stage's
-estimate and its layout carries a DRC marker, so release 1.4 is not signed off
-(record "Release 1.4: clock gating for power", and `signoff/pending`).
+goal of 90.0 mW). Release 1.4 is not signed off (record "Release 1.4: clock
+gating for power", and `signoff/pending`).
+
+Since commit 126630b signals stay on met1 to met4 in every routing step, and
+`make signoff` checks that on the final database and bounds the SRAM address
+pins at each corner. The latest figures of the gated design come from one
+layout run, `make signoff` from an empty build folder at commit a59cfdc (8
+threads; record "Signal layers and SRAM address pins on the gated layout"):
+
+- signal layers: no wire or via of a net other than a clock trunk or a supply
+  on met5 (`scripts/check_signal_layers.tcl`, passes);
+- SRAM address pins: 3 of 54 over 40 ps at the slow corner, at most 40.43 ps,
+  at most 27.54 ps typical and 22.07 ps fast, within the bounds of 41, 40 and
+  40 ps (`scripts/sram_pin_slew.tcl`, passes);
+- workload power 89.226 mW (goal 90.0 mW; release 1.3: 94.5 mW), setup
+  +0.814 ns at the slow corner, hold +0.042 ns at the fast corner, DRC and LVS
+  clean, 26 of 30 mutants by the held bench;
+- the sign-off command: SIGNOFF FAIL on antenna (one net at a ratio of 404.50
+  against 400), rebuilt (`views/` are release 1.3's) and record (power and
+  wire length moved from release 1.3's recorded run), 28 checks passed;
+- own checks that fail: the trunk check (three met3 wires of one kept trunk);
+  clk_core insertion is 3.421 ns (within 3.5 ns) with 0.923 ns of skew
+  (release 1.3: 0.829 ns; the release's target holds 0.9 ns).
 
 Release 1.3:  It keeps release 1.2's
 half-rate converter and RTL, sizes the clock trunks from their routed length
@@ -54,7 +74,10 @@ the gate table of `make bank-occupancy`, `make power-table` beside release
 1.3's summary in `runs/power_release_1_3.tsv`), the tree and trunk stages with
 release 1.3's routed trunk figures fed back (0.000274 pF/um, routed factor
 1.53, root 0.000160 pF/um), a second root at the pin, and the power goal in
-`signoff/orf.toml`. `views/` holds release 1.3's views.
+`signoff/orf.toml`; from 126630b on, signals held to met1 to met4 in every
+routing step with the signal-layer check, the SRAM address-pin check with its
+bounds, and (a59cfdc) a buffer beside a driver that repair leaves over its
+transition limit. `views/` holds release 1.3's views.
 
 Release 1.3 is commit 9a42f97: release 1.2's RTL, the held bench with
 twin-return frames in four runs, the clock tree sized by spanning-tree length
@@ -126,9 +149,10 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   beside synthesis, floorplan and global placement, then `signoff run --early`
   on the placed database, the floorplan check, the aging-derate check, the
   four-state reset check, the internal checks, scan shift, and the negative
-  test of every own check. `.ci/run` passed in a clean clone of commit d48f0ad
-  with an empty HOME in 1,499 s (25 min, beside a development build's repair
-  and sign-off stages), and in a clean clone of commit 0b4a9b4
+  test of every own check. `.ci/run` passed in a clean clone of commit 126630b
+  with an empty HOME in 950 s (beside a layout run's trunk stage), in a clean
+  clone of commit d48f0ad in 1,499 s (25 min, beside a development build's
+  repair and sign-off stages), and in a clean clone of commit 0b4a9b4
   with an empty HOME in 886 s (14 min 46 s), in 722 s at aefaeb5 beside a
   release build, and in 642 s at 55ae023 on an idle machine.
 - `make synth`, `make floorplan`, `make pdn`, `make scan`, `make place`,
@@ -155,12 +179,16 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   (about 30 minutes here, half of it DRC) and the project's own checks
   (floorplan and utilization, per-unit cells, aging derate, four-state reset,
   internal checks and their planted faults, scan shift on the final netlist,
-  insertion delay and skew, clock-net slew, trunk layers, the hand-off models
-  against the flat block, and the negative case of each), prints the workload
+  insertion delay and skew, clock-net slew, trunk layers, signal layers (no
+  signal wire on met5), the transition at the SRAM address pins against 41 ps
+  at the slow corner and 40 ps at the typical and fast corners, the hand-off
+  models against the flat block, and the negative case of each), prints the workload
   power by unit and group (`make power-table`) and the idle cycles of each
   converter bank (`make bank-occupancy`), and fails if any of them failed.
   From empty it took 2 h 34 min at 8 threads for release 1.1, 1 h 46 min for
-  release 1.2 and 1 h 58 min for release 1.3.
+  release 1.2 and 1 h 58 min for release 1.3; for the gated design at
+  a59cfdc the stages took 1 h 39 min (sum of stage times) and the sign-off
+  command 24 min.
   `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. Items
   not met yet are listed in `signoff/pending` with their figure and cause.
 - `LANES=5 scripts/internal_checks.sh` and `LANES=7 scripts/internal_checks.sh`
@@ -169,9 +197,7 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   at 7.164 against 7 (listed under Open), so neither is part of `make signoff`
   or CI. `scripts/converter_banks.tcl` prints the worst slack between the
   converter's register groups on a placed database, which chose the adder
-  forms; it is a report, not a check. `scripts/sram_pin_slew.tcl` prints the
-  transition at the 54 SRAM address pins at each corner on the final database,
-  the figures of the address-pin reason in `signoff/orf.toml`.
+  forms; it is a report, not a check.
 
 ## Layout of the repository
 
@@ -204,20 +230,35 @@ mutant count at the release bars by the held bench; the converter at 12,588
 cells, bit for bit the model's; releases 1.1 and 1.3 signed off; the
 repeatability of the flow (every database and view of the release build of
 release 1.3 byte-equal to the development build's, GDS and SPEF but for their
-date stamps); the power table by unit and group; CI with coverage.
+date stamps); the power table by unit and group; CI with coverage; signals on
+met1 to met4 in every routing step, checked on the final database (126630b,
+layout run of a59cfdc); the SRAM address pins checked against their bounds at
+each corner in `make signoff` (a59cfdc); the interface specification's reset
+assertion, AXI4-Lite ready after a response, `s_axis_tready` at a busy column
+slot and `STATUS` clear, and the specification's trunk factor (2fec140).
 
 Open:
-- Release 1.4's power goal (90.0 mW) is met only on a development build of
-  fe611cb (89.17 mW), not on a release build. The gate-enable timing (design
-  review R18) and the netlist benches of the gated design were not read.
+- Release 1.4's power goal (90.0 mW) is met only on development builds
+  (89.226 mW on the layout run of a59cfdc, 89.17 mW on fe611cb), not on a
+  release build. The gate-enable timing (design review R18) and the netlist
+  benches of the gated design were not read.
 - The gated clock tree misses insertion delay and skew on the trunk stage's
-  raised estimate: 3.640 ns and 0.981 ns at d48f0ad against 3.5 ns and 0.9 ns.
-  The 102 new gate inputs and the fed-back trunk figure need twelve column
-  drivers; a second root keeps three trunk levels, but the latest registers
-  (the input stream's head entry behind its gate) still arrive late.
+  raised estimate: 3.649 ns and 0.977 ns at a59cfdc (3.640 ns and 0.981 ns at
+  d48f0ad) against 3.5 ns and 0.9 ns. As extracted on the final layout of
+  a59cfdc, clk_core reads 3.421 ns of insertion and 0.923 ns of skew. The 102
+  new gate inputs and the fed-back trunk figure need twelve column drivers; a
+  second root keeps three trunk levels, but the latest registers (the input
+  stream's head entry behind its gate) still arrive late.
 - The trunk stage keeps met3 steps beyond pin access on a trunk that met the
-  same marker in three sessions routed alone, so the trunk check fails on it,
-  and on fe611cb that trunk has a met5 spacing marker to a VGND strap.
+  same marker in three sessions routed alone, so the trunk check fails on it
+  (three wires of one trunk at a59cfdc). On fe611cb such a trunk had a met5
+  spacing marker to a VGND strap; the layout run of a59cfdc passed DRC.
+- On the layout run of a59cfdc one net breaks the met1 antenna ratio (404.50
+  against 400): the repair stage's fourth and last round put a diode on it,
+  but the stage keeps that round's routed database, so the diode is not routed.
+- The sign-off command's rebuilt and record checks fail on builds of the gated
+  design: `views/` and `runs/signoff.csv` are release 1.3's until a release
+  build of release 1.4.
 - Mutant 105 of the draw (``product_valid_q`` stuck at 1) is a gate-enable
   survivor (design review R19), listed until the bench can change.
 - The converter stays above the plan's 12,000 cells, because timing kept
@@ -226,8 +267,9 @@ Open:
   R16), a limit of that lane count. An eighth ring row would remove the
   bubble.
 - The SRAM address pins stay a listed macro-pin exception: every cell arrangement
-  tried misses the macro's 40 ps at the slow corner on some pins, and every pin
-  meets it at the typical and fast corners.
+  tried misses the macro's 40 ps at the slow corner on some pins (3 of 54, at
+  most 40.43 ps at a59cfdc), and every pin meets it at the typical and fast
+  corners. `make signoff` bounds them to 41 ps at the slow corner.
 - The internal checks bind into the RTL, which sign-off's bench does not allow
   (bench/inside), so they run in the project's own bench build and in CI, not
   in sign-off's bench, gate-level or mutant runs.

@@ -31,8 +31,11 @@ gating for power", and `signoff/pending`).
 Since commit 126630b signals stay on met1 to met4 in every routing step, and
 `make signoff` checks that on the final database and bounds the SRAM address
 pins at each corner. The latest figures of the gated design come from one
-layout run, `make signoff` from an empty build folder at commit a59cfdc (8
-threads; record "Signal layers and SRAM address pins on the gated layout"):
+layout run from an empty build folder at 8 threads, ended by `make signoff`,
+whose every stage had the inputs of commit a59cfdc (the stages before the
+repair stage ran from the working tree before that commit, which changed only
+the repair stage; record "Signal layers and SRAM address pins on the gated
+layout"):
 
 - signal layers: no wire or via of a net other than a clock trunk or a supply
   on met5 (`scripts/check_signal_layers.tcl`, passes);
@@ -163,7 +166,9 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   the sinks, and then runs the trunk check and the clock checks with the
   trunks extracted and every other net estimated, once as extracted and once
   with the trunk capacitance raised by 1.53 to what the full route adds
-  (`build/orf/trunks/routed_estimate/`), which is what the tree is judged on. The full route and the
+  (`build/orf/trunks/routed_estimate/`), which is what the tree is judged on.
+  A failed check there is printed and the stage goes on; `make signoff` runs
+  the trunk and clock checks again on the final database. The full route and the
   repair stage hold the trunks as special wiring (`flow/trunk_hold.tcl`).
   `make views` writes the hand-off views (abstract LEF, a timing model per
   corner, the constraints of each mode, netlist) and `make handoff`

@@ -152,8 +152,9 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   beside synthesis, floorplan and global placement, then `signoff run --early`
   on the placed database, the floorplan check, the aging-derate check, the
   four-state reset check, the internal checks, scan shift, and the negative
-  test of every own check. `.ci/run` passed in a clean clone of commit 126630b
-  with an empty HOME in 950 s (beside a layout run's trunk stage), in a clean
+  test of every own check. `.ci/run` passed in a clean clone of commit 4d5877b
+  with an empty HOME in 790 s on an idle machine, in a clean clone of 126630b
+  in 950 s (beside a layout run's trunk stage), in a clean
   clone of commit d48f0ad in 1,499 s (25 min, beside a development build's
   repair and sign-off stages), and in a clean clone of commit 0b4a9b4
   with an empty HOME in 886 s (14 min 46 s), in 722 s at aefaeb5 beside a

@@ -161,6 +161,16 @@ internal-checks:
 internal-check-faults:
 	ls tests/cases/internal_*.patch | NUM_THREADS=2 xargs -P $$(( $(NUM_THREADS) / 2 )) -n 1 scripts/internal_checks.sh
 
+# The same bench built at seven lanes, where the package builds the full-rate converter in place of
+# the half-rate one, with the run that tests/listed_misses.tsv lists there; and each planted fault of
+# that converter, which it must catch
+.PHONY: lane-checks lane-check-faults
+lane-checks:
+	LANES=7 scripts/internal_checks.sh
+
+lane-check-faults:
+	ls tests/cases/lanes7_*.patch | LANES=7 NUM_THREADS=2 xargs -P $$(( $(NUM_THREADS) / 2 )) -n 1 scripts/internal_checks.sh
+
 # Each case must make its check fail with the message named in the case
 negative-tests: $(BUILD)/place/global.odb $(BUILD)/place/stitched.odb
 	@mkdir -p $(BUILD)/negative
@@ -237,6 +247,8 @@ ci:
 	tclsh scripts/check_aging_derate.tcl $(FUNC_SDC) constraints/shift.sdc
 	$(MAKE) four-state
 	$(MAKE) internal-checks
+	$(MAKE) lane-checks
+	$(MAKE) lane-check-faults
 	$(MAKE) scan-shift
 	$(MAKE) negative-tests CHECK_DB=$(BUILD)/place/global.odb
 

@@ -140,6 +140,8 @@ signoff: $(FINAL_DB) $(BUILD)/final/orf.gds $(BUILD)/synth/orf.v $(BUILD)/place/
 	check four-state scripts/four_state_reset.sh; \
 	check internal-checks scripts/internal_checks.sh; \
 	check internal-check-faults $(MAKE) --no-print-directory internal-check-faults; \
+	check lane-checks $(MAKE) --no-print-directory lane-checks; \
+	check lane-check-faults $(MAKE) --no-print-directory lane-check-faults; \
 	check scan-shift env SCAN_DB=$(FINAL_DB) scripts/scan_shift.sh; \
 	check clock-report env $(CLOCK_CHECK) $(OPENROAD) scripts/clock_report.tcl; \
 	check clock-slew env $(CLOCK_CHECK) $(OPENROAD) scripts/clock_slew.tcl; \

@@ -1,5 +1,9 @@
 #!/usr/bin/env bash
-# Testbench runs with the internal checks bound into the RTL (Verilator): [LANES=N] scripts/internal_checks.sh [tests/cases/internal_CASE.patch]
+# Testbench runs with the internal checks bound into the RTL (Verilator): [LANES=N] scripts/internal_checks.sh [tests/cases/CASE.patch]
+#
+# A run listed in tests/listed_misses.tsv for this lane count may fail, but only with the one error
+# that its row names; any other error in it, or its passing, fails the check. A case passes when
+# its message fires in a run that fails beyond any listed miss.
 set -euo pipefail
 cd "$(dirname "${BASH_SOURCE[0]}")/.."
 
@@ -96,7 +100,21 @@ for run in "${runs[@]}"; do
 done
 wait || true
 
+# listed misses of this lane count: run, then the message of its one allowed error
+misses_file=tests/listed_misses.tsv
+[ -f "${misses_file}" ] || fail "${misses_file} is missing"
+declare -A listed=()
+while IFS=$'\t' read -r lanes run message reason; do
+  case "${lanes}" in ''|'#'*) continue ;; esac
+  [[ "${lanes}" =~ ^[4-7]$ ]] && [ -n "${run}" ] && [ -n "${message}" ] && [ -n "${reason}" ] \
+    || fail "${misses_file}: unparsed row '${lanes} ${run} ${message}'"
+  if [ "${lanes}" = "${LANES:-}" ]; then
+    listed["${run}"]="${message}"
+  fi
+done < "${misses_file}"
+
 failed=0
+missed=0
 fired=""
 for index in "${!runs[@]}"; do
   run="${runs[${index}]}"
@@ -105,9 +123,21 @@ for index in "${!runs[@]}"; do
     grep -q 'internal checks over' "${log}" || fail "${run}: no internal check was bound, log in ${log}"
     grep -h 'internal checks over' "${log}"
     grep -h '^FIGURE cycles_per_point' "${log}" || true
+    if [ -n "${listed[${run}]:-}" ]; then
+      failed=$((failed + 1))
+      echo "${run}: passed, but ${misses_file} lists it as a miss at ${LANES} lanes: remove its row"
+    fi
+  elif [ -n "${listed[${run}]:-}" ] && grep -qE '^orf_tb [a-z_]+: 1 errors, stopped at edge [0-9]+: mismatches$' "${log}" \
+      && grep -qF -- "${listed[${run}]}" "${log}" && ! grep -q '%Error' "${log}"; then
+    missed=$((missed + 1))
+    echo "${run}: listed miss, $(grep -m 1 -F -- "${listed[${run}]}" "${log}"), log in ${log}"
   else
     failed=$((failed + 1))
-    echo "${run}: failed, log in ${log}"
+    if [ -n "${listed[${run}]:-}" ]; then
+      echo "${run}: failed beyond its listed miss ('${listed[${run}]}' as its one error), log in ${log}"
+    else
+      echo "${run}: failed, log in ${log}"
+    fi
     if [ -n "${expect}" ] && grep -qF -- "${expect}" "${log}"; then
       fired="$(grep -m 1 -F -- "${expect}" "${log}")"
     fi
@@ -121,4 +151,8 @@ if [ -n "${case_file}" ]; then
   exit 0
 fi
 [ "${failed}" = 0 ] || fail "${failed} of ${#runs[@]} runs failed"
-echo "internal checks: PASS, ${#runs[@]} runs"
+if [ "${missed}" -gt 0 ]; then
+  echo "internal checks: PASS, $((${#runs[@]} - missed)) of ${#runs[@]} runs, ${missed} listed miss at ${LANES} lanes"
+else
+  echo "internal checks: PASS, ${#runs[@]} runs"
+fi

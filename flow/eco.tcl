@@ -29,6 +29,12 @@ set eco_script [info script]
 # a kept one took 5 to 10 minutes an iteration without clearing.
 set drt_iterations 12
 
+# Routing rounds at most. Each round routes what the rework of the round
+# before changed, and the rework after the last round only reads what is
+# left, since nothing would route a change made there. What it reads is
+# printed, and the sign-off command's antenna and electrical checks fail on it.
+set eco_rounds 8
+
 proc elapsed {start} {
   return "[expr {[clock seconds] - $start}] s"
 }
@@ -435,9 +441,10 @@ proc open_step {path} {
 }
 
 if {![info exists ::env(ECO_STEP)]} {
-  # Driver. Routing rounds: one after the repair, and up to three more for
-  # antennas of rerouted nets. A round's detailed route runs again, at most
-  # three more times, on the nets named in markers that it left.
+  # Driver. Routing rounds: one after the repair, and up to eco_rounds - 1
+  # more for antennas and transitions of rerouted nets. A round's detailed
+  # route runs again, at most three more times, on the nets named in markers
+  # that it left.
   set start [clock seconds]
   run_step baseline
   set database $out/round_1.odb
@@ -457,7 +464,7 @@ if {![info exists ::env(ECO_STEP)]} {
     set next $out/round_$next_round.odb
     run_step extract $database $next_round
     set misses [run_step rework $database $next $next_round]
-    if {$misses == 0 || $round == 4} {
+    if {$misses == 0 || $round == $eco_rounds} {
       break
     }
     set database $next
@@ -594,7 +601,7 @@ switch $step {
     set before [snapshot]
     set antenna_nets [check_antennas -report_file $out/antenna_$round.rpt]
     puts "eco: round $round, $antenna_nets nets over the antenna ratio"
-    if {$antenna_nets > 0 && $round <= 4} {
+    if {$antenna_nets > 0 && $round <= $eco_rounds} {
       set_signal_layers
       repair_antennas $diode_cell -iterations 1 -ratio_margin 30
     }
@@ -604,11 +611,11 @@ switch $step {
     }
     set electrical [electrical_misses $out/electrical_$round.rpt]
     puts "eco: round $round, $electrical transition and load pins over their limits"
-    if {$electrical > 0 && $round <= 4} {
+    if {$electrical > 0 && $round <= $eco_rounds} {
       repair_design -slew_margin 10 -cap_margin 10 -max_utilization $utilization_max_pct
       buffer_slow_drivers $round $out/electrical_${round}_after.rpt
     }
-    if {$antenna_nets + $electrical > 0 && $round <= 4} {
+    if {$antenna_nets + $electrical > 0 && $round <= $eco_rounds} {
       place_touched $before
       unroute_touched $before $round
       write_db $next

@@ -304,7 +304,8 @@ The runs named here are those of commit edcf5c0 and its release build.
      - medium
      - No change at four lanes. Listed as a limit of the seven-lane count,
        with an eighth ring row as its fix.
-     - the bench built at seven lanes (``LANES=7`` internal checks)
+     - the bench built at seven lanes (``make lane-checks``, in CI and
+       ``make signoff``), where the workload run is a listed miss
      - open at seven lanes: 7.164 cycles a point, the other eleven runs
        pass; four lanes are built
 

@@ -420,3 +420,13 @@ clean checkout.
      - DRC and LVS clean; 1 antenna net (404.50 against 400)
      - 89.226 mW; signal layers and SRAM pins pass; insertion 3.421 ns, skew 0.923 ns; SIGNOFF FAIL on antenna, rebuilt, record
      - signal layers and SRAM address pins on the gated layout
+   * - gated design, up to eight repair rounds, layout run with make signoff
+     - ceddd1c
+     - GDS and sign-off
+     - +0.814
+     - 0
+     - +0.042 (ff)
+     - 0
+     - DRC and LVS clean; 0 antenna nets (the net of a59cfdc mended in round 6)
+     - 89.226 mW; insertion 3.421 ns, skew 0.923 ns; trunk check fails on three wires; SIGNOFF FAIL on rebuilt and record, both now pending rows
+     - repair rounds and the bench at seven lanes

@@ -12,8 +12,8 @@ built flat on sky130hd (sky130_fd_sc_hd and sky130_sram_macros) at 78.6432 MHz.
 ![Routed block](doc/layout_routed_1_4.png)
 
 The picture is the routed block of the gated design from the layout run of
-commit a59cfdc (not signed off), drawn by `scripts/layout_picture.py` from that
-run's final DEF, cells coloured by unit and fill in grey (wires are not drawn):
+commit ceddd1c (not signed off), drawn by `scripts/layout_picture.py` from that
+run's final DEF (byte for byte the picture of a59cfdc's run), cells coloured by unit and fill in grey (wires are not drawn):
 SRAM pairs in two rows, and along the corridor between them the register array
 (blue), the lanes (green) and the converter (orange). `doc/layout_routed.png`
 is the same picture of release 1.3 (commit 9a42f97).
@@ -30,13 +30,14 @@ gating for power", and `signoff/pending`).
 
 Since commit 126630b signals stay on met1 to met4 in every routing step, and
 `make signoff` checks that on the final database and bounds the SRAM address
-pins at each corner. The latest figures of the gated design come from one
-layout run from an empty build folder at 8 threads, ended by `make signoff`,
-whose every stage had the inputs of commit a59cfdc (the stages before the
-repair stage ran from the working tree before that commit, which changed only
-the repair stage; record "Signal layers and SRAM address pins on the gated
-layout"):
+pins at each corner. Since ceddd1c the repair stage routes up to eight rounds
+of repairs in place of four. The latest figures of the gated design come from
+one layout run from an empty build folder at 8 threads, ended by `make
+signoff`, whose every stage had the inputs of commit ceddd1c (record "Repair
+rounds and the bench at seven lanes"):
 
+- antenna: passes; the net that broke the met1 ratio at a59cfdc (404.50
+  against 400) was mended in the sixth round;
 - signal layers: no wire or via of a net other than a clock trunk or a supply
   on met5 (`scripts/check_signal_layers.tcl`, passes);
 - SRAM address pins: 3 of 54 over 40 ps at the slow corner, at most 40.43 ps,
@@ -45,9 +46,14 @@ layout"):
 - workload power 89.226 mW (goal 90.0 mW; release 1.3: 94.5 mW), setup
   +0.814 ns at the slow corner, hold +0.042 ns at the fast corner, DRC and LVS
   clean, 26 of 30 mutants by the held bench;
-- the sign-off command: SIGNOFF FAIL on antenna (one net at a ratio of 404.50
-  against 400), rebuilt (`views/` are release 1.3's) and record (power and
-  wire length moved from release 1.3's recorded run), 28 checks passed;
+- the bench at seven lanes (`make lane-checks`): 11 of 12 runs pass and the
+  workload run is its listed miss; both planted faults of the full-rate
+  converter are caught (`make lane-check-faults`);
+- the sign-off command: SIGNOFF FAIL on rebuilt (`views/` are release 1.3's)
+  and record (power and wire length moved from release 1.3's recorded run),
+  29 checks passed. Both are now rows of `signoff/pending` keyed to those
+  items, with their figures; with them the same command on the same build
+  gives SIGNOFF OPEN (29 passed; open: rebuilt, record);
 - own checks that fail: the trunk check (three met3 wires of one kept trunk);
   clk_core insertion is 3.421 ns (within 3.5 ns) with 0.923 ns of skew
   (release 1.3: 0.829 ns; the release's target holds 0.9 ns).
@@ -153,8 +159,12 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   on the placed database, the floorplan check, the aging-derate check, the
   four-state reset check, the internal checks, the same bench at seven lanes
   (`make lane-checks`) with its planted converter faults (`make
-  lane-check-faults`), scan shift, and the negative test of every own check. `.ci/run` passed in a clean clone of commit 4d5877b
-  with an empty HOME in 790 s on an idle machine, in a clean clone of 126630b
+  lane-check-faults`), scan shift, and the negative test of every own check.
+  `.ci/run` passed in a clean clone of commit f259de3 (the last commit apart
+  from text) with an empty HOME in 982 s, beside a sign-off command run, and
+  of ceddd1c in 1,419 s, beside a layout run's placement and global route. It
+  passed in a clean clone of commit 4d5877b with an empty HOME in 790 s on an
+  idle machine, in a clean clone of 126630b
   in 950 s (beside a layout run's trunk stage), in a clean
   clone of commit d48f0ad in 1,499 s (25 min, beside a development build's
   repair and sign-off stages), and in a clean clone of commit 0b4a9b4
@@ -196,7 +206,8 @@ off. The PDK is read from `$PDK_ROOT/sky130A`.
   From empty it took 2 h 34 min at 8 threads for release 1.1, 1 h 46 min for
   release 1.2 and 1 h 58 min for release 1.3; for the gated design at
   a59cfdc the stages took 1 h 39 min (sum of stage times) and the sign-off
-  command 24 min.
+  command 24 min, and at ceddd1c 2 h 12 min (the repair stage 63 min in six
+  rounds, placement and global route beside a CI run) and the command 23 min.
   `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`. Items
   not met yet are listed in `signoff/pending` with their figure and cause.
 - `LANES=5 scripts/internal_checks.sh` and `LANES=7 scripts/internal_checks.sh`
@@ -249,30 +260,41 @@ met1 to met4 in every routing step, checked on the final database (126630b,
 layout run of a59cfdc); the SRAM address pins checked against their bounds at
 each corner in `make signoff` (a59cfdc); the interface specification's reset
 assertion, AXI4-Lite ready after a response, `s_axis_tready` at a busy column
-slot and `STATUS` clear, and the specification's trunk factor (2fec140).
+slot and `STATUS` clear, and the specification's trunk factor (2fec140); the
+bench at seven lanes, where the full-rate converter is built, with its listed
+miss and two planted converter faults, in CI and `make signoff` (64c4be4); the
+antenna miss of a59cfdc's layout, mended by up to eight repair rounds
+(ceddd1c, layout run of ceddd1c).
 
 Open:
 - Release 1.4's power goal (90.0 mW) is met only on development builds
-  (89.226 mW on the layout run of a59cfdc, 89.17 mW on fe611cb), not on a
+  (89.226 mW on the layout runs of ceddd1c and a59cfdc, 89.17 mW on fe611cb), not on a
   release build. The gate-enable timing (design review R18) and the netlist
   benches of the gated design were not read.
 - The gated clock tree misses insertion delay and skew on the trunk stage's
-  raised estimate: 3.649 ns and 0.977 ns at a59cfdc (3.640 ns and 0.981 ns at
-  d48f0ad) against 3.5 ns and 0.9 ns. As extracted on the final layout of
-  a59cfdc, clk_core reads 3.421 ns of insertion and 0.923 ns of skew. The 102
+  raised estimate: 3.649 ns and 0.977 ns at ceddd1c and a59cfdc (3.640 ns and
+  0.981 ns at d48f0ad) against 3.5 ns and 0.9 ns. As extracted on the final
+  layout of ceddd1c, clk_core reads 3.421 ns of insertion and 0.923 ns of skew. The 102
   new gate inputs and the fed-back trunk figure need twelve column drivers; a
   second root keeps three trunk levels, but the latest registers (the input
   stream's head entry behind its gate) still arrive late.
 - The trunk stage keeps met3 steps beyond pin access on a trunk that met the
   same marker in three sessions routed alone, so the trunk check fails on it
-  (three wires of one trunk at a59cfdc). On fe611cb such a trunk had a met5
-  spacing marker to a VGND strap; the layout run of a59cfdc passed DRC.
-- On the layout run of a59cfdc one net breaks the met1 antenna ratio (404.50
-  against 400): the repair stage's fourth and last round put a diode on it,
-  but the stage keeps that round's routed database, so the diode is not routed.
+  (three wires of one trunk at ceddd1c and a59cfdc). On fe611cb such a trunk
+  had a met5 spacing marker to a VGND strap; the layout runs of a59cfdc and
+  ceddd1c passed DRC.
+- The repair stage mends antennas with diodes that `repair_antennas` places
+  at free sites near the gate. At ceddd1c five diodes on one net landed
+  beside the gate but off its met1 piece and did not lower its ratio; the
+  sixth, routed in the sixth round, landed under the met1 run and mended it. A layout
+  whose diodes keep landing off the piece would end the eight rounds with the
+  miss, which the sign-off command's antenna check fails.
 - The sign-off command's rebuilt and record checks fail on builds of the gated
   design: `views/` and `runs/signoff.csv` are release 1.3's until a release
-  build of release 1.4.
+  build of release 1.4 (pending rows `orf:rebuilt`, `orf:record:power_mw` and
+  `orf:record:wire_length_um`, with the figures of ceddd1c).
+- Six lanes, which also build the full-rate converter, are not run by any
+  test.
 - Mutant 105 of the draw (``product_valid_q`` stuck at 1) is a gate-enable
   survivor (design review R19), listed until the bench can change.
 - The converter stays above the plan's 12,000 cells, because timing kept
